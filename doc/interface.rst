@@ -1,0 +1,331 @@
+bilbao-cma interface
+====================
+
+This document gives everything that you can see at the ports of ``cma_top``
+and in the registers of its configuration ring. It is written so that a
+testbench can be built from it alone, together with the arithmetic of the
+specification (``doc/plan.rst``, section Arithmetic).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 137.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``in_strobe``
+     - in
+     - 1
+     - ``clk``
+     - A sample is on ``in_sample`` in this cycle
+   * - ``in_sample``
+     - in
+     - 96
+     - ``clk``
+     - Four-branch input sample
+   * - ``cap1_valid``, ``cap2_valid``, ``cap3_valid``
+     - out
+     - 1
+     - ``clk``
+     - A captured sample of stage 1, 2 or 3 is on its data port
+   * - ``cap1_data``, ``cap2_data``, ``cap3_data``
+     - out
+     - 24
+     - ``clk``
+     - Captured sample, I in bits 23 to 12 and Q in bits 11 to 0
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - A residual sample is on ``res_data``
+   * - ``res_data``
+     - out
+     - 96
+     - ``clk``
+     - Four-branch residual after stage 3
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``ring_in``
+     - in
+     - 1
+     - ``ring_clk``
+     - Serial data into the ring
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``ring_clk``
+     - Shift the ring by one bit
+   * - ``ring_load``
+     - in
+     - 1
+     - ``ring_clk``
+     - Load the configuration and capture the status
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - Serial data out of the ring
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in test, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 while scan chains shift
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - Chain inputs, bits 7 to 0 on ``clk``, bit 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - Chain outputs, as ``scan_in``
+
+Every input and output is sampled or launched on the rising edge of its clock.
+In functional use ``test_mode`` and ``scan_en`` are held at 0.
+
+Sample packing. ``in_sample`` and ``res_data`` hold branch 0 in bits 95 to 72,
+branch 1 in bits 71 to 48, branch 2 in bits 47 to 24 and branch 3 in bits 23
+to 0. Within a branch, I is in the upper 12 bits and Q in the lower 12. Every
+value is 12-bit two's complement with full scale of plus or minus 1 (Q1.11).
+
+Sample input
+------------
+
+A sample is offered by holding ``in_strobe`` high for one cycle with the
+sample on ``in_sample``. The nominal spacing is one sample every 48 cycles.
+The core accepts strobes as close as one per cycle, but a stage takes
+(A + B) N + d cycles per block, so sustained input faster than one sample per
+48 cycles eventually overruns (see Outcomes).
+
+Samples are grouped into blocks of ``N`` consecutive accepted samples, where
+``N`` is the block length in force when the block's first sample is accepted.
+There is no framing signal: the first sample accepted after a reset, after a
+restart or after a completed block starts a block.
+
+Outputs
+-------
+
+Each stage processes a block in an adapt pass and an apply pass. During the
+apply pass it emits one captured sample per 16 cycles on its capture port, in
+sample order, with its valid high for one cycle. Stage 3's residual leaves on
+``res_data`` with ``res_valid``, one sample per 16 cycles during its apply
+pass. The data ports hold their last value between valids. Every output is
+registered and is 0 after reset.
+
+The values are those of the specification's arithmetic. For each block the
+captured samples of stage s are y(0) to y(N-1) of that stage, and the
+residuals are the stage-3 residuals r(0) to r(N-1). A stage that the block's
+settings disable emits no captured samples for that block and passes the block
+on unchanged.
+
+Timing. The last residual of a block leaves on ``res_valid`` at most
+3 x 48 x N + 64 cycles after the ``in_strobe`` of the block's last sample, for
+every block whose samples arrived at least 48 cycles apart. At the nominal
+spacing the residual samples leave at an average of 48 cycles per sample.
+
+Configuration ring
+------------------
+
+The ring is a 64-bit shift register on ``ring_clk``. At each rising edge of
+``ring_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_load``
+     - ``ring_shift``
+     - Action
+   * - 0
+     - 0
+     - Hold
+   * - 0
+     - 1
+     - Shift: bit 63 takes ``ring_in``, bit i takes bit i+1
+   * - 1
+     - x
+     - Load: the configuration registers take the frame in the shift
+       register, the shift register takes the status frame, and a transfer to
+       the core is started
+
+``ring_out`` is bit 0 of the shift register. To write a frame, shift 64 bits
+in with bit 0 first, then pulse ``ring_load``. The 64 bits shifted out while
+writing the next frame are the status frame captured at the last load, bit 0
+first.
+
+Configuration frame
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 7:0
+     - ``len_m1``
+     - 63
+     - Block length minus 1; values below 63 are taken as 63
+   * - 10:8
+     - ``enable``
+     - 3'b111
+     - Stage enables, bit 8 for stage 1
+   * - 14:11, 18:15, 22:19
+     - ``mu_w``
+     - 10
+     - CMA step exponent of stages 1, 2 and 3
+   * - 26:23, 30:27, 34:31
+     - ``mu_c``
+     - 5
+     - Canceller step exponent of stages 1, 2 and 3
+   * - 50:35
+     - ``modulus``
+     - 16'h2000
+     - CMA modulus R2, unsigned with 14 fraction bits
+   * - 51
+     - ``clear_status``
+     - 0
+     - Clear the core's status after the snapshot of this transfer
+   * - 63:52
+     -
+     - 0
+     - Reserved, write 0
+
+Bits 50 to 0 are the ``cfg_t`` of the specification.
+
+Status frame
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - ``overrun``
+     - Sticky, a block was discarded at stage 1, 2 or 3 (bit 0 for stage 1)
+   * - 3
+     - ``restart``
+     - Sticky, input was discarded for a shorter block length
+   * - 19:4
+     - ``dropped``
+     - Discarded input strobes, saturating at 65535
+   * - 63:20
+     -
+     - 0
+
+The status frame is the core's status as snapshotted at the last completed
+transfer. A transfer completes within 8 ``ring_clk`` cycles of the load that
+started it when none is in progress. To read the current status, load a frame,
+wait at least 8 ``ring_clk`` cycles, load again and shift the status out.
+
+Transfers
+~~~~~~~~~
+
+A load sends the whole configuration frame to the core. The core keeps it as
+its pending settings and copies them into the tag of the next block whose
+first sample it accepts. All three stages then use that block's settings. The
+step exponents, modulus and enables of a block never change while it is in
+flight.
+
+If a load comes while a transfer is still in progress, the configuration
+registers take the new frame at once and a second transfer follows when the
+first has completed. The core ends with the later frame.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through two flip-flops
+of their own clock (bypassed when ``test_mode`` is 1).
+
+``rst_n`` alone. All blocks in flight are lost, the outputs go to 0, and the
+weights, coefficients, status and pending settings of the core return to their
+reset state. The core then asks the ring for a transfer of its current
+configuration. Strobes are ignored while ``rst_n`` is low. From the release
+until the transfer has been captured, strobes are ignored and counted in
+``dropped``. The first accepted sample starts a block with the ring's
+settings.
+
+``ring_rst_n`` alone. The ring's shift register, configuration registers and
+status copy return to their reset values. The core keeps its pending settings
+and its traffic. A transfer that the reset cuts short is either taken whole by
+the core or not at all. A ring reset starts no transfer, so the core's
+settings and the ring's registers differ until the next load.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``in_strobe`` while ``rst_n`` is low
+     - Ignored, not counted
+   * - ``in_strobe`` in the first cycle after ``rst_n`` rises
+     - Ignored and counted, since the core waits for its configuration
+   * - ``in_strobe`` after the post-reset transfer is captured
+     - Accepted, starts a block
+   * - Strobes closer than 48 cycles
+     - Accepted. A block whose first sample finds no empty bank at stage 1 is
+       discarded whole (all ``N`` strobes counted), overrun bit 0 is set, and
+       the blocks already held are processed normally
+   * - Ring load during a block
+     - Applies from the next block's first sample
+   * - Ring load during a transfer
+     - The later frame follows in a second transfer
+   * - ``ring_load`` and ``ring_shift`` together
+     - Load only
+   * - Longer block length
+     - Applies from the next block
+   * - Shorter block length
+     - Restart: that block's first strobe and every later one are discarded
+       and counted until all three stages are idle, the restart flag is set,
+       and the next strobe starts a block at the new length
+   * - Stage enable cleared
+     - From the next block that stage forwards blocks unchanged and emits no
+       captured samples
+   * - Stage enable set again
+     - From the next block the stage processes again, from the initial
+       weights and zero coefficients; no block is lost
+   * - ``rst_n`` in mid-traffic
+     - As under Resets; the ring keeps its registers
+   * - ``ring_rst_n`` in mid-traffic
+     - Traffic goes on with the core's settings
+   * - ``ring_load`` in the first ``ring_clk`` cycle after ``ring_rst_n`` rises
+     - Accepted, starts a transfer
+   * - ``clear_status`` set in a frame
+     - The status snapshot of that transfer holds the flags and count before
+       the clear
+
+Throughput and latency figures of the testbench's workload run are in the
+README.

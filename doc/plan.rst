@@ -1,0 +1,575 @@
+bilbao-cma specification
+========================
+
+The block is the interference canceller of a four-antenna satellite
+interference monitor. It takes four complex branches from the down-converter,
+removes up to three strong interferers in three cascaded stages, and hands each
+captured interferer and the final residual to the spectrum-capture block. Each
+stage captures one interferer blind with a constant-modulus (CMA) space-time
+filter and then cancels it from all four branches with a complex LMS
+coefficient per branch.
+
+The block is one flat level, ``cma_top``, in IHP SG13G2. The core clock
+``clk`` runs at 137.5 MHz (7.272 ns) and the configuration ring runs on its own
+20 MHz clock ``ring_clk``. The design holds about 32,000 placed cells and 12
+single-port SRAM macros (``RM_IHPSG13_1P_256x48_c2_bm_bist``).
+
+The processing element follows "FPGA Implementation of an MUD Based on Cascade
+Filters for a WCDMA System" (Section 3, Figure 6): two real multipliers shared
+over complex taps, power-of-two steps applied as shifts, saturating adds, and
+adaptation followed by application over each block.
+
+What you see at the ports and in the ring's registers is specified in the
+interface specification (``doc/interface.rst``). This document covers the
+function, the arithmetic, the schedule and the physical plan.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``P``
+     - 3
+     - Processing elements (PEs) per stage
+   * - ``S``
+     - 48 cycles
+     - Sample slot, one four-branch input sample per slot (2.86 Msps)
+   * - ``A``
+     - 30 cycles
+     - Adapt slot per sample
+   * - ``B``
+     - 16 cycles
+     - Apply slot per sample
+   * - ``N``
+     - 64 to 256
+     - Block length in samples, set through the ring
+   * - ``L``
+     - 1
+     - Multiplier pipeline depth
+
+The requirements accept ``P`` of 2 or 3. At ``P`` = 2 the adapt loop needs
+36 cycles against an adapt slot of 32, so ``P`` is fixed at 3 in
+``rtl/cma_pkg.sv``.
+
+Data flow
+---------
+
+Samples arrive on ``in_sample`` with ``in_strobe``, nominally one per sample
+slot. Stage 1 writes each sample into its filling bank. When a block of ``N``
+samples is complete the bank becomes full, and the stage processes it in two
+passes while the next block fills the other bank.
+
+1. Adapt pass. For each sample in order the stage filters with the current
+   weights, computes the CMA error and updates all 12 weights. The update of
+   sample n lands before sample n+1 is filtered. Each sample takes one adapt
+   slot of ``A`` cycles.
+2. Apply pass. The weights are frozen and the block is filtered again, giving
+   the captured signal y(n) on the stage's capture port. For each branch the
+   canceller subtracts the replica c_b y(n) from x_b(n) and updates c_b. The
+   residual sample is written into the next stage's filling bank, or leaves on
+   ``res_data`` after stage 3. Each sample takes one apply slot of ``B``
+   cycles.
+
+The tap line is cleared at the start of each pass, so both passes see the block
+with an empty history. A stage is busy with one block for (A + B) N + d
+cycles, where d covers pipeline fill, drain and bank turnaround and must stay
+below 2N. CMA weights and canceller coefficients carry over from block to
+block.
+
+Latency. A block's last residual sample leaves on ``res_data`` within
+3 S N + 64 cycles of its last input sample. The three stages take
+3 (46 N + d), so the margin is 6 N + 64 - 3 d less the port registers, which
+is 448 - 3 d cycles at N = 64. The target applies to every processed block
+whose samples arrived at least ``S`` cycles apart.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Contents
+   * - ``cma_top``
+     - 1
+     - Port registers, block framing and restart control, three stages, ring,
+       configuration crossing, reset synchronizers
+   * - ``cma_stage``
+     - 3
+     - Bank control, four SRAM wrappers, tap line, three PEs, combiner, stage
+       sequencer
+   * - ``bank_ctrl``
+     - 3
+     - Ping-pong bank states, write and read addresses, block tag per bank,
+       overrun detection
+   * - ``sram_256x48``
+     - 12
+     - Wrapper of the SRAM macro with BIST pins inactive, ``A_DLY`` tied high
+       and the bit mask all ones
+   * - ``tap_line``
+     - 3
+     - x(n), x(n-1), x(n-2) of four branches, cleared at the start of each pass
+   * - ``pe``
+     - 9
+     - Two 16 x 16 signed multipliers, operand select, accumulate and saturate,
+       the weights and coefficients that the PE owns
+   * - ``mult16``
+     - 18
+     - Single-cycle signed multiplier
+   * - ``pe_combine``
+     - 3
+     - Saturating sum of the PEs' partial results into y, CMA error
+   * - ``stage_seq``
+     - 3
+     - Pass and slot schedule, block tag of the block in use
+   * - ``ring_ctrl``
+     - 1
+     - Ring shift register on ``ring_clk``, configuration and status registers
+   * - ``cfg_sync``
+     - 1
+     - Four-phase transfer of the configuration into ``clk`` and of the status
+       back into ``ring_clk``
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - many
+     - Wrappers of ``sg13g2_slgcp_1`` and of synchronizer flip-flops
+
+PE k holds the four weights of tap delay k, one per branch, and reads only its
+own column x_b(n-k) of the tap line. PE 0 owns the canceller coefficients c_0
+and c_3, PE 1 owns c_1 and PE 2 owns c_2. Values that every PE needs (the
+error, y, the step exponents) are written by their producer into a separate
+copy of the output register for each PE. No register then drives more than one
+PE, and the copies add no pipeline stage.
+
+Stage connections
+~~~~~~~~~~~~~~~~~
+
+Each stage takes samples from the one before it (stage 1 from the port
+registers) and passes its residual to the one after it, with the same
+signals on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``valid``
+     - 1
+     - One four-branch sample this cycle
+   * - ``first``
+     - 1
+     - With ``valid``, the first sample of a block
+   * - ``tag``
+     - ``cfg_t``
+     - With ``first``, the settings of that block
+   * - ``data``
+     - 96
+     - The sample, packed as on ``in_sample``
+
+A block is always exactly ``N`` samples of its tag's length. A stage also
+drives its capture port (``cap_valid``, ``cap_data``), a ``busy`` level that is
+low only when both banks are empty and nothing is in its pipeline, a ``drop``
+pulse for each sample that it discards and an ``overrun`` pulse for each block
+that it discards.
+
+Arithmetic
+----------
+
+All quantities are two's complement. A format Qa.b has a sign and integer part
+of a bits and b fraction bits, so a 16-bit Q2.14 value v stands for v / 2^14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Input, residual and captured I and Q
+     - 12
+     - Q1.11
+   * - Multiplier operand form of a sample, x16 = 16 x
+     - 16
+     - Q1.15
+   * - y inside the stage, modulus error m, CMA error e
+     - 16
+     - Q2.14
+   * - CMA weights w, canceller coefficients c
+     - 16
+     - Q2.14
+   * - Modulus R2 (unsigned)
+     - 16
+     - 2.14, unsigned
+   * - Products
+     - 32
+     - 16 x 16 signed
+   * - Accumulators
+     - 36
+     - Saturating after every add
+
+Two helper operations are used below. rnd(v, s) = (v + 2^(s-1)) >> s with an
+arithmetic shift, which rounds half up. satK(v) clamps v to the range of a
+K-bit signed number. Complex values are written (I, Q).
+
+Filter, in both passes, over branches b = 0..3 and tap delays k = 0..2::
+
+    acc_I = sum( w_I[b][k] * x16_I[b](n-k) - w_Q[b][k] * x16_Q[b](n-k) )
+    acc_Q = sum( w_I[b][k] * x16_Q[b](n-k) + w_Q[b][k] * x16_I[b](n-k) )
+    y     = sat16( rnd(acc, 15) )
+
+The history x(n-1) and x(n-2) is zero for the first two samples of each pass.
+The sum has 24 products of at most 2^31 in magnitude, so the 36-bit
+accumulator cannot saturate and the order of the adds does not change the
+result.
+
+CMA error and weight update, adapt pass only::
+
+    pw   = y_I * y_I + y_Q * y_Q                 (Q4.28, 36 bits)
+    m    = sat16( rnd(pw - R2 * 2^14, 14) )
+    e    = ( sat16(rnd(y_I * m, 14)), sat16(rnd(y_Q * m, 14)) )
+    g_I  = e_I * x16_I[b](n-k) + e_Q * x16_Q[b](n-k)
+    g_Q  = e_Q * x16_I[b](n-k) - e_I * x16_Q[b](n-k)
+    w[b][k] = sat16( w[b][k] - rnd(g, 15 + mu_w) )      (I and Q alike)
+
+so each weight moves against e conj(x) by 2^-mu_w. All twelve updates of
+sample n use the same e and the tap line of sample n.
+
+Capture and canceller, apply pass only, for each branch b::
+
+    cap   = sat12( rnd(y, 3) )                      (I and Q)
+    q_I   = c_I[b] * y_I - c_Q[b] * y_Q
+    q_Q   = c_I[b] * y_Q + c_Q[b] * y_I
+    r[b]  = sat12( x[b](n) - rnd(q, 17) )           (I and Q, x in Q1.11)
+    h_I   = r16_I * y_I + r16_Q * y_Q               (r16 = 16 r, Q1.15)
+    h_Q   = r16_Q * y_I - r16_I * y_Q
+    c[b]  = sat16( c[b] + rnd(h, 15 + mu_c) )
+
+so c_b moves along r_b conj(y) by 2^-mu_c. The residual r uses the
+coefficient from before the update.
+
+Initial state. At a core reset, and when a stage starts a block after having
+processed a block with the stage disabled, the weights are loaded with a unit
+weight on branch 0 at tap delay 0, w[0][0] = (16384, 0), all other weights
+zero, and all coefficients zero.
+
+A disabled stage forwards the block unchanged, r[b](n) = x[b](n), keeps its
+weights and coefficients, and raises no capture valid.
+
+The bit-true reference model in ``model/`` follows this section line by line.
+
+Processing element and slot schedule
+------------------------------------
+
+A complex product takes two cycles on a PE's two multipliers. Each multiplier
+is a single register stage, so L = 1.
+
+.. list-table:: Adapt slot, 30 cycles
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Operand fetch, four complex taps per PE, multiply, accumulate, combine
+       across PEs
+     - 11 + L
+   * - pw and m on PE 0, then e, shifted by mu_w when it is applied
+     - 4 + 2 L
+   * - Weight update, four complex products per PE, saturating add into the
+       weight
+     - 9 + L
+   * - Total at L = 1
+     - 28
+
+.. list-table:: Apply slot, 16 cycles
+   :header-rows: 1
+
+   * - Work per sample
+     - PE 0
+     - PE 1
+     - PE 2
+   * - Filter, four complex taps
+     - 8
+     - 8
+     - 8
+   * - Canceller replica and update, 4 cycles per coefficient
+     - 8
+     - 4
+     - 4
+   * - Total
+     - 16
+     - 12
+     - 12
+
+The apply pass is software-pipelined, so the canceller of sample n overlaps
+the filter of sample n+1. The canceller recurrence (replica, subtract, update,
+add) closes within 16 cycles. An assertion in ``stage_seq`` fails if a weight
+update of sample n is still pending when the filter of sample n+1 starts.
+
+Memories and banks
+------------------
+
+Each stage has two banks, A and B, of two macros each. Macro ``lo`` holds
+branches 0 and 1 and macro ``hi`` branches 2 and 3 of the same sample, at the
+address of the sample's index in the block. Within a 48-bit word the order is
+branch, then I before Q, then MSB first, as on the ports.
+
+A bank is empty, filling, full or in use. The filling bank is only written and
+the bank in use is only read, so single-port macros serve. Each bank keeps the
+tag of the block that it holds. Banks alternate: a block is written into the
+bank that was not written last.
+
+At the slow corner the macro's clock-to-output is 5.32 ns and it needs 1.08 to
+1.25 ns of hold on ``A_DIN`` and 0.85 ns on ``A_ADDR``. Read data is captured
+in a register with no logic in front of it, and every macro input is driven
+from a register. The macro clock pins are clocked about 0.9 ns ahead of the
+surrounding registers. That meets the input hold without delay cells and adds
+the same margin to the read path, while the write setup keeps several
+nanoseconds.
+
+Configuration and block tags
+----------------------------
+
+The ring holds the block length, the stage enables, the step exponents mu_w
+and mu_c of each stage and the modulus R2. A ring load sends them to the core
+as one transfer. The core keeps the last transfer as its pending settings.
+
+When the first sample of a block is accepted, the pending settings are copied
+into that block's tag, and the tag travels with the block through all three
+stages. Each stage takes its enable, its steps and the modulus from the tag of
+the block that it processes. A change of settings therefore takes effect for
+all stages with the same block, and no stage changes settings in the middle
+of a block.
+
+.. code-block:: systemverilog
+
+   typedef struct packed {
+     logic [15:0]     modulus;
+     logic [2:0][3:0] mu_c;
+     logic [2:0][3:0] mu_w;
+     logic [2:0]      enable;
+     logic [7:0]      len_m1;
+   } cfg_t;
+
+A block length below 64 is taken as 64.
+
+Special cases
+-------------
+
+Stage disabled. A block whose tag disables a stage passes through it unchanged
+on the same schedule as a processed block, with the stage's PEs, combiner and
+tap line gated. Bank control, SRAMs and write path keep running, so stages
+downstream keep their timing. The next block whose tag enables the stage
+starts from the initial weights and zero coefficients. No block is discarded
+when a stage is disabled or enabled.
+
+Longer block length. It takes effect with the first block that carries it.
+Banks hold 256 samples, so no block is affected.
+
+Shorter block length. Because a short block would complete before the stage
+has finished the long one, a shorter length is a restart. When the first
+sample of a block would carry a shorter length than the block before it, the
+core discards that sample and every later one, counting each, until all three
+stages are idle. The next sample then starts a block at the new length. The
+sticky restart flag is set.
+
+Overrun. Input that arrives faster than the sample slot fills banks faster
+than the stage empties them. If the first sample of a block finds no empty
+bank, the whole block of ``N`` samples is discarded and counted, the banks in
+use are never written, and the sticky overrun flag of that stage is set. The
+next block is checked again at its first sample.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Notes
+   * - ``clk``
+     - 137.5 MHz (7.272 ns)
+     - 20 MHz (50 ns)
+     - Core
+   * - ``ring_clk``
+     - 20 MHz (50 ns)
+     - 20 MHz (50 ns)
+     - Asynchronous to ``clk``
+
+``func`` has ``scan_en`` = 0 and ``test_mode`` = 0; ``shift`` has both at 1.
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``ring_rst_n`` for ``ring_clk``. Both assert asynchronously and are released
+through a two-stage synchronizer. ``test_mode`` bypasses the synchronizers so
+that a tester drives the resets directly.
+
+Configuration crosses from ``ring_clk`` to ``clk`` as held words under a
+four-phase request and acknowledge. The ring side loads the held words only
+while request and acknowledge are both low, and they have no reset, so a ring
+reset during a transfer cannot change them. The core captures them when its
+synchronized request is high and its acknowledge low, raises acknowledge, and
+lowers it once the request has fallen. With each capture the core also takes a
+snapshot of its status into held words that the ring captures when it sees the
+acknowledge rise.
+
+Reset of the core alone (``rst_n``). The core's banks, pipelines, weights,
+coefficients, status and pending settings return to their reset state, and
+every block in flight is lost. After the reset the core asks the ring for one
+transfer of the current configuration and ignores ``in_strobe`` (counting each
+strobe as discarded) until that transfer has been captured. The first block
+therefore always runs with the ring's settings.
+
+Reset of the ring alone (``ring_rst_n``). The ring's shift register,
+configuration registers and status copy return to their reset values and the
+request falls. The core keeps its pending settings and goes on processing. If
+the reset ends a transfer early, the core has either captured the complete
+held words or nothing.
+
+Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the weight,
+coefficient and tap-line registers outside their update cycles, and the PEs of
+a stage whose block is disabled.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.4:1 with the long side south. Its
+starting utilization, the area of the scan-inserted netlist's cells and of the
+12 macros over the core area, is 52%, and the floorplan script derives the
+outline from the netlist. The outline is frozen with the RTL.
+
+A macro is 596.48 x 118.78 um, so a row of two is about 1,203 um wide. The
+macros block Metal1 to Metal4 and have all their pins on one long side, and
+Metal5, the top signal layer, runs horizontally, so no signal crosses a macro
+row. Each stage therefore gets a horizontal band. Its bank A macros stand in a
+row at the top of the band (R0, pins down) and its bank B macros in a row at
+the bottom (MX, pins up), both flush with the east edge of the core. The
+stage's logic fills the strip between the rows and extends west of them over
+the band's full height, so all four macros face their own logic. Stage 1 is at
+the south and stage 3 at the north, and the macro rows of adjacent bands stand
+back to back.
+
+A macro-free channel about 200 um wide runs the full height along the west
+edge. It carries the residual bus between stages, the input bus up to stage 1,
+the captured and residual buses down to the south edge, the clock trunk and the
+ring logic. A band about 100 um high along the south edge holds the port
+registers beside their pins.
+
+.. list-table:: Sizes at the plan's estimate
+   :header-rows: 1
+
+   * - Region
+     - Approximate size (um)
+   * - Core
+     - 2,050 x 1,460
+   * - Macro row, two macros
+     - 1,203 x 118.8
+   * - Stage band
+     - 2,050 x 454
+   * - Stage logic, strip plus west part
+     - 1,203 x 217 plus 630 x 454
+   * - West channel
+     - 200 x 1,360
+   * - South I/O band
+     - 2,050 x 100
+
+The core follows from (710,000 + 12 x 70,850) / 0.52 = 3.0 mm2 at 1.4:1. Each
+stage's logic region holds about 225,000 um2 of cells in 547,000 um2, about 41%
+before the clock tree and repair. The floorplan check holds each stage region
+to 65% at placement.
+
+Pins. The 269 south pins are on Metal4 and the west pins on Metal3. From west
+to east the south edge carries ``in_strobe``, ``in_sample[95]`` to
+``in_sample[0]``, then each captured bus with its valid first, then
+``res_valid`` and ``res_data[95]`` to ``res_data[0]``. The west edge carries
+the clocks, resets, ring and test ports. ``flow/cma_top.pins`` is the pin file.
+
+Clock tree and scan
+-------------------
+
+The ``clk`` pin is at the middle of the west edge. The trunk runs north and
+south in the west channel and branches east into each band and into the I/O
+band. Every clock net from the root to the last branching level is routed on
+Metal3 to Metal5 at double width and double spacing, since the clock trunks
+carry current for 15 years at 125 C. Leaf nets use the default rule. The
+macro clock pins hang on an earlier branch than the flip-flops around them,
+for the useful skew above.
+
+Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
+domain and one in the ``ring_clk`` domain, so no chain crosses domains. Flops
+are swapped after the floorplan and stitched by location after the first
+global placement. No chain ends on the first stage of a synchronizer.
+
+Power grid
+----------
+
+The supply enters from the chip's TopMetal2 at five taps per rail along the
+north edge. The grid uses the Metal1 cell rails, TopMetal1 vertical straps over
+the whole core, and Metal5 horizontal straps that cross the macros' Metal4
+supply pins and join the TopMetal1 straps. Wide Metal5 straps along the north
+edge spread the tap current to every TopMetal1 strap. Metal5 straps stay out
+of the south I/O band, where the buses run. No signal or clock net uses
+TopMetal1.
+
+Static IR drop must stay within 2% per rail at 1.25 times peak power. Drop is
+linear in current, so the limit at the workload's peak power is 2% / 1.25 =
+1.6%, which is the sign-off limit.
+
+Current density in every rail, strap and via at 1.25 times peak current must
+stay under 70% of half the technology LEF's DC limit, half being the
+reliability derating for 15 years at 125 C. At the workload's peak current the
+limit is 0.7 x 0.5 / 1.25 = 28% of the LEF value. The LEF gives cut layers per
+via.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF DC limit
+     - Limit at peak current
+   * - Metal1
+     - 1 mA/um
+     - 0.28 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.56 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per via
+     - 0.112 mA per via
+   * - TopVia1
+     - 1.4 mA per via
+     - 0.392 mA per via
+   * - TopMetal1
+     - 15 mA/um
+     - 4.2 mA/um
+
+Peak power is the workload run of the testbench in steady state: adaptation on
+all three stages with four full-scale sources of random phase at N = 256.
+Power activity is recorded only over whole block periods in which all three
+stages are processing, because a window that includes the pipeline's fill and
+drain understates the current.
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Multipliers, 18
+     - 16,000
+   * - Flip-flops
+     - 7,000
+   * - Operand select, accumulators, update adders, control
+     - 8,000
+   * - Total after synthesis
+     - 31,000
+   * - Clock tree, repair and hold buffers
+     - about 5,000
+
+The cell area estimate is about 710,000 um2, of which the scan flip-flops take
+445,000. The first synthesis gives the measured count, recorded in ``runs/``.
