@@ -1,0 +1,58 @@
+# Tool commands
+
+SYNTHESIS ?= gatesyn
+LAYOUT ?= laypnr
+SIMULATOR ?= poppy
+EQUIVALENCE ?= eqcheck
+THREADS ?= 4
+
+# Synthesis of $(SYN_TOP) from $(RTL_SOURCES) under $(SYN_SDC) into $(SYN_DIR)
+define run_synthesis
+	@rm -rf $(SYN_DIR)/stages
+	@mkdir -p $(SYN_DIR)
+	@echo "synthesizing $(SYN_TOP)"
+	@SYNTH_TOP=$(SYN_TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYN_SDC) \
+	SYNTH_DIR=$(SYN_DIR) SYNTH_THREADS=$(THREADS) \
+	$(SYNTHESIS) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYN_DIR)/synth.log
+endef
+
+# A layout script: $(call run_layout,script,log)
+run_layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# Equivalence job: $(call run_equivalence,folder,netlist,constants)
+# The checker refuses paths through a symbolic link and inputs in its own
+# folder, so the job runs in the resolved folder with its inputs one below.
+# An x in the RTL may take any value only where the reference's findings
+# name one; otherwise the netlist must agree whatever an x holds.
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIVALENCE_LIBS = '$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', \
+                   '$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib'
+define run_equivalence
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@cp $(SYN_DIR)/$(SYN_TOP).ref.v $(SYN_DIR)/$(SYN_TOP).ref.v.boxes $(1)/in/
+	@cp $(2) $(1)/in/candidate.v
+	@cp -r $(SYN_DIR)/stages $(1)/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/$(SYN_TOP).ref.v', 'in/$(SYN_TOP).ref.v.boxes']" \
+	  "  - ['in/candidate.v', 'in/$(SYN_TOP).ref.v.boxes']" \
+	  "verilog_design1_top: '$(SYN_TOP)'" \
+	  "verilog_design2_top: '$(SYN_TOP)'" \
+	  "liberty_files: [$(EQUIVALENCE_LIBS)]" \
+	  "mode: replace" \
+	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(SYN_DIR)/$(SYN_TOP).ref.findings && echo dont_care || echo free)" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'ring_clk']" \
+	  "control_rule: off" \
+	  "$(3)" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'equivalence.log'" > $(1)/job.yaml
+	@echo "proving $(2) against the RTL"
+	@cd $$(readlink -f $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" run.log; exit $$status
+endef
