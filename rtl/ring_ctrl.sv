@@ -43,9 +43,10 @@ module ring_ctrl
     in_seen_q <= {in_seen_q[0], ring_in};
   end
 
-  // Replay the commands of the reset release on the first free edge.
-  // The shift register and status copy are still zero then, so only the
-  // top bits shifted in after the last load are non-zero.
+  // The synchronizer holds the ring in reset for two edges after ring_rst_n
+  // rises. Replay the commands of those edges on the first free one, where the
+  // shift register and status copy are still zero, so only the top bits
+  // shifted in after the last load can be set.
   assign replay_load = {load_seen_q[1], load_seen_q[0], ring_load};
   assign replay_shift = {shift_seen_q[1], shift_seen_q[0], ring_shift};
   assign replay_in = {in_seen_q[1], in_seen_q[0], ring_in};
