@@ -1,0 +1,11 @@
+# cma_top scan shift mode
+
+# Clocks
+create_clock -name clk -period 50.0 [get_ports clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+
+# Test controls held on
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/cma_top.ports.sdc
