@@ -1,0 +1,105 @@
+# Synthesis, floorplan and placement of cma_top
+
+include tools/tools.mk
+
+SYN_TOP := cma_top
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+SYN_SDC := constraints/cma_top.func.sdc
+SYN_DIR := build/syn
+SYN_NETLIST := $(SYN_DIR)/$(SYN_TOP).synth.v
+
+FLOW_DIR := build/flow
+FLOW_SCRIPTS := flow/setup.tcl flow/pin_file.tcl flow/scan_trace.tcl
+FLOW_CONSTRAINTS := constraints/cma_top.func.sdc constraints/cma_top.ports.sdc
+export FLOW_DIR
+export FLOW_SDC := constraints/cma_top.func.sdc
+export FLOW_NETLIST := $(SYN_NETLIST)
+export FLOW_PINS := flow/cma_top.pins
+
+STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-ci-bad \
+        equivalence-synth equivalence-place layout-picture FORCE
+
+synth: $(SYN_NETLIST)
+floorplan: $(FLOW_DIR)/2_power_grid.odb
+place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/6_detail_place.timing.rpt
+
+# Content stamps
+# A stamp holds the sums of a step's inputs and is rewritten only when they
+# change, so a step is redone for new content and never for a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F:.inputs=) changed"; fi
+endef
+
+# Synthesis
+$(SYN_DIR)/synth.inputs: FORCE
+	$(call content_stamp,$(RTL_SOURCES) $(FLOW_CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+$(SYN_NETLIST): $(SYN_DIR)/synth.inputs
+	$(run_synthesis)
+
+# Layout stages, each from the one before
+.SECONDEXPANSION:
+previous_1_floorplan := $(SYN_NETLIST)
+previous_2_power_grid := $(FLOW_DIR)/1_floorplan.odb
+previous_3_scan_swap := $(FLOW_DIR)/2_power_grid.odb
+previous_4_global_place := $(FLOW_DIR)/3_scan_swap.odb
+previous_5_scan_stitch := $(FLOW_DIR)/4_global_place.odb
+previous_6_detail_place := $(FLOW_DIR)/5_scan_stitch.odb
+extra_1_floorplan := $(FLOW_PINS)
+
+$(FLOW_DIR)/%.inputs: FORCE | $$(previous_$$*)
+	$(call content_stamp,$(previous_$*) $(extra_$*) flow/$*.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS))
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
+	@echo "running $*"
+	@$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
+
+.PRECIOUS: $(FLOW_DIR)/%.inputs $(FLOW_DIR)/%.odb
+
+# Placed timing at the slow corner
+$(FLOW_DIR)/6_detail_place.timing.rpt: $(FLOW_DIR)/6_detail_place.odb flow/report_timing.tcl
+	@FLOW_STAGE=6_detail_place $(call run_layout,flow/report_timing.tcl,$@)
+	@grep -E "^(tns|wns|worst slack)" $@
+
+# Continuous integration through the scan stitch after global placement
+flow-ci: $(FLOW_DIR)/5_scan_stitch.odb
+	@FLOW_STAGE=5_scan_stitch $(call run_layout,scripts/check_global_place.tcl,$(FLOW_DIR)/check_global_place.log)
+	@grep -h "^FAIL\|check passed" $(FLOW_DIR)/check_global_place.log
+
+check-ci-bad: $(FLOW_DIR)/5_scan_stitch.odb
+	@if FLOW_STAGE=5_scan_stitch FLOW_SDC=tests/cases/unmatched.func.sdc \
+	    $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_global_place.tcl \
+	    > $(FLOW_DIR)/check_ci_bad.log 2>&1; then \
+	  echo "the check passed a constraint that matches nothing"; exit 1; \
+	else grep -h "^FAIL" $(FLOW_DIR)/check_ci_bad.log; echo "the check failed the bad constraints, as expected"; fi
+
+# Floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = CHECK_DEF=$(FLOW_DIR)/6_detail_place.def CHECK_START_DEF=$(FLOW_DIR)/3_scan_swap.def \
+                  CHECK_REGIONS=$(FLOW_DIR)/regions.tcl openroad -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan: $(FLOW_DIR)/6_detail_place.odb
+	@$(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan.log 2>&1 || { grep -v "^\[INFO" $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	@grep -v "^\[INFO" $(FLOW_DIR)/check_floorplan.log
+
+check-floorplan-bad: $(FLOW_DIR)/6_detail_place.odb
+	@if FLOW_PINS=tests/cases/swapped.pins $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "the check passed a pin file whose order differs from the layout"; exit 1; \
+	else grep -h "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log; echo "the check failed the swapped pins, as expected"; fi
+
+# Equivalence with the RTL
+equivalence-synth: $(SYN_NETLIST)
+	$(call run_equivalence,$(SYN_DIR)/equivalence,$(SYN_NETLIST),)
+
+$(FLOW_DIR)/6_detail_place.v: $(FLOW_DIR)/6_detail_place.odb flow/write_netlist.tcl
+	@FLOW_STAGE=6_detail_place $(call run_layout,flow/write_netlist.tcl,$(FLOW_DIR)/write_netlist.log)
+
+# Scan is compared with scan_en held low, where scan_out stays low as in the RTL
+equivalence-place: $(FLOW_DIR)/6_detail_place.v
+	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/6_detail_place.v,constants: {scan_en: 0})
+
+# Layout picture
+layout-picture: $(FLOW_DIR)/6_detail_place.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_detail_place.def LAYOUT_PICTURE=$(FLOW_DIR)/6_detail_place.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
+	@echo "wrote $(FLOW_DIR)/6_detail_place.png"

@@ -1,0 +1,66 @@
+# Power grid of cma_top
+
+source flow/setup.tcl
+read_stage 1_floorplan
+source $flow_dir/regions.tcl
+set block [ord::get_db_block]
+
+# Supply nets
+connect_supplies
+set_voltage_domain -power VDD -ground VSS
+
+# Core grid
+# TopMetal1 straps of 14 um every 100 um per net keep the layer between its
+# density limits (28%) and carry the current south from the north taps.
+define_pdn_grid -name core -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 14.0 -pitch 100.0 -offset 30.0 -extend_to_boundary
+
+# Wide Metal5 straps in the north margin
+# They spread the current of the five taps per net to every TopMetal1 strap,
+# 26 um wide so that a tap's 25 mA stays within the Metal5 limit either way.
+# The offset counts from the core's lower edge to the first strap's centre.
+set strap_width 26.0
+set north_offset [expr {[lindex $north_band 1] - [microns [[$block getCoreArea] yMin]] + 2.0 + $strap_width / 2}]
+add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing 4.0 -pitch 60.0 \
+    -offset $north_offset -number_of_straps 2 -allow_out_of_core
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# Macro grid
+# Metal5 straps cross the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!)
+# and join the TopMetal1 straps above them.
+define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 24.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Build without supply pins
+# The chip feeds each net at its five taps alone, given to sign-off as
+# sources, so no strap end at the die edge becomes a pin.
+pdngen -dont_add_pins
+
+# Supply taps, five per net on the TopMetal1 straps at the north edge
+set sources [open $flow_dir/power_sources.toml w]
+puts $sources "# Supply taps of $flow_dir/2_power_grid.odb, written by flow/2_power_grid.tcl"
+puts $sources "\[power\]"
+foreach net_name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+            lappend straps [list [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] [microns [$wire yMax]]]
+        }
+    }
+    set straps [lsort -real -index 0 $straps]
+    if {[llength $straps] < 5} { error "$net_name has [llength $straps] TopMetal1 straps, fewer than its five taps" }
+    set taps {}
+    for {set tap 0} {$tap < 5} {incr tap} {
+        lassign [lindex $straps [expr {int(($tap + 0.5) * [llength $straps] / 5)}]] x top
+        lappend taps [format {["TopMetal1", %.2f, %.2f]} $x [expr {$top - 2.0}]]
+    }
+    puts $sources "sources.$net_name = \[[join $taps {, }]\]"
+}
+close $sources
+
+write_stage 2_power_grid

@@ -1,0 +1,19 @@
+# Port buffers, design repair and detailed placement
+
+source flow/setup.tcl
+read_stage 5_scan_stitch
+estimate_parasitics -placement
+
+# Buffer the ports
+buffer_ports
+
+# Repair slew, load and fanout
+# Ports under case analysis are buffered too, so that scan_en and test_mode
+# get a buffer tree to their thousands of scan and clock-gate pins.
+repair_design -case_ports
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+write_stage 6_detail_place
