@@ -37,6 +37,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep every module apart for the area of each unit; such a netlist is
+# only reported, never laid out
+if {$env(SYNTH_UNITS)} {
+    set_keep_hierarchy -all
+}
+
 set_thread_count $env(SYNTH_THREADS)
 
 # Sources and constraints
@@ -50,6 +56,7 @@ write_netlist -flat $out/$top.synth.v
 write_reference -findings $out/$top.ref.findings $out/$top.ref.v
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
+report_cell_usage > $out/units.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
 report_checks -path_count 20 -format end > $out/endpoints.rpt
 report_check_types > $out/design_rules.rpt

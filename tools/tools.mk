@@ -6,15 +6,16 @@ SIMULATOR ?= poppy
 EQUIVALENCE ?= eqcheck
 THREADS ?= 4
 
-# Synthesis of $(SYN_TOP) from $(RTL_SOURCES) under $(SYN_SDC) into $(SYN_DIR)
+# Synthesis of $(SYN_TOP) from $(RTL_SOURCES) under $(SYN_SDC): $(call run_synthesis,folder,units)
+# With units at 1 every module is kept apart, for a report of area by unit.
 define run_synthesis
-	@rm -rf $(SYN_DIR)/stages
-	@mkdir -p $(SYN_DIR)
-	@echo "synthesizing $(SYN_TOP)"
+	@rm -rf $(1)/stages
+	@mkdir -p $(1)
+	@echo "synthesizing $(SYN_TOP) into $(1)"
 	@SYNTH_TOP=$(SYN_TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYN_SDC) \
-	SYNTH_DIR=$(SYN_DIR) SYNTH_THREADS=$(THREADS) \
-	$(SYNTHESIS) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(SYN_DIR)/synth.log
+	SYNTH_DIR=$(1) SYNTH_UNITS=$(2) SYNTH_THREADS=$(THREADS) \
+	$(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
 endef
 
 # A layout script: $(call run_layout,script,log)
