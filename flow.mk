@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 SYN_TOP := cma_top
-RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+RTL_SOURCES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYN_SDC := constraints/cma_top.func.sdc
 SYN_DIR := build/syn
 SYN_NETLIST := $(SYN_DIR)/$(SYN_TOP).synth.v
@@ -18,7 +18,7 @@ export FLOW_PINS := flow/cma_top.pins
 
 STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-ci-bad \
+.PHONY: synth synth-units floorplan place flow-ci check-floorplan check-floorplan-bad check-ci-bad \
         equivalence-synth equivalence-place layout-picture FORCE
 
 synth: $(SYN_NETLIST)
@@ -38,7 +38,12 @@ endef
 $(SYN_DIR)/synth.inputs: FORCE
 	$(call content_stamp,$(RTL_SOURCES) $(FLOW_CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 $(SYN_NETLIST): $(SYN_DIR)/synth.inputs
-	$(run_synthesis)
+	$(call run_synthesis,$(SYN_DIR),0)
+
+# Area by unit, from a run that keeps every module
+synth-units: $(SYN_DIR)/synth.inputs
+	$(call run_synthesis,$(SYN_DIR)/units,1)
+	@grep -E "^=== |cells$$" $(SYN_DIR)/units/units.rpt
 
 # Layout stages, each from the one before
 .SECONDEXPANSION:
