@@ -80,14 +80,15 @@ check-ci-bad: $(FLOW_DIR)/5_scan_stitch.odb
 	  echo "the check passed a constraint that matches nothing"; exit 1; \
 	else grep -h "^FAIL" $(FLOW_DIR)/check_ci_bad.log; echo "the check failed the bad constraints, as expected"; fi
 
-# Floorplan and scan targets of the placed design
-CHECK_FLOORPLAN = CHECK_DEF=$(FLOW_DIR)/6_detail_place.def CHECK_START_DEF=$(FLOW_DIR)/3_scan_swap.def \
+# Floorplan and scan targets of the placed design, or of CHECK_STAGE
+CHECK_STAGE ?= 6_detail_place
+CHECK_FLOORPLAN = CHECK_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def CHECK_START_DEF=$(FLOW_DIR)/3_scan_swap.def \
                   CHECK_REGIONS=$(FLOW_DIR)/regions.tcl openroad -no_splash -exit scripts/check_floorplan.tcl
-check-floorplan: $(FLOW_DIR)/6_detail_place.odb
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	@$(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan.log 2>&1 || { grep -v "^\[INFO" $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep -v "^\[INFO" $(FLOW_DIR)/check_floorplan.log
 
-check-floorplan-bad: $(FLOW_DIR)/6_detail_place.odb
+check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	@if FLOW_PINS=tests/cases/swapped.pins $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "the check passed a pin file whose order differs from the layout"; exit 1; \
 	else grep -h "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log; echo "the check failed the swapped pins, as expected"; fi
@@ -96,12 +97,14 @@ check-floorplan-bad: $(FLOW_DIR)/6_detail_place.odb
 equivalence-synth: $(SYN_NETLIST)
 	$(call run_equivalence,$(SYN_DIR)/equivalence,$(SYN_NETLIST),)
 
-$(FLOW_DIR)/6_detail_place.v: $(FLOW_DIR)/6_detail_place.odb flow/write_netlist.tcl
-	@FLOW_STAGE=6_detail_place $(call run_layout,flow/write_netlist.tcl,$(FLOW_DIR)/write_netlist.log)
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
+	@FLOW_STAGE=$* $(call run_layout,flow/write_netlist.tcl,$(FLOW_DIR)/$*.write_netlist.log)
 
-# Scan is compared with scan_en held low, where scan_out stays low as in the RTL
-equivalence-place: $(FLOW_DIR)/6_detail_place.v
-	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/6_detail_place.v,constants: {scan_en: 0})
+# The netlist of the placed design, or of EQUIVALENCE_STAGE, against the RTL
+# Scan is compared with scan_en held low, where scan_out stays low as in the RTL.
+EQUIVALENCE_STAGE ?= 6_detail_place
+equivalence-place: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).v
+	$(call run_equivalence,$(FLOW_DIR)/equivalence,$<,constants: {scan_en: 0})
 
 # Layout picture
 layout-picture: $(FLOW_DIR)/6_detail_place.odb
