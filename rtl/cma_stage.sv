@@ -298,21 +298,20 @@ module cma_stage
     if (!rst_n) begin
       dn_valid <= 1'b0;
       dn_first <= 1'b0;
-      dn_tag <= '0;
       dn_data <= 96'd0;
     end
     else begin
       dn_valid <= dn_take;
       dn_first <= dn_take && dn_start;
-      if (dn_take && dn_start) begin
-        dn_tag <= block_tag;
-      end
       if (dn_take) begin
         dn_data <= pass_through ? rd_data : {res_0[47:24], res_1, res_2, res_0[23:0]};
       end
     end
   end
 
+  // The block tag stays in the sequencer until the next block is taken,
+  // which is after the last residual of this one.
+  assign dn_tag = block_tag;
   assign busy = running || !bank_idle;
 
 endmodule

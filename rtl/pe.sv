@@ -52,18 +52,18 @@ module pe #(
   logic       canh_1;
   logic       quad_1;
   logic       first_1;
-  logic [1:0] index_1;
+  logic       slot_1;
   logic       filt_2;
   logic       upd_2;
   logic       canq_2;
   logic       canh_2;
   logic       quad_2;
   logic       first_2;
-  logic [1:0] index_2;
+  logic       slot_2;
   logic       upd_3;
   logic       canh_3;
   logic       quad_3;
-  logic [1:0] index_3;
+  logic       slot_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,18 +73,18 @@ module pe #(
       canh_1 <= 1'b0;
       quad_1 <= 1'b0;
       first_1 <= 1'b0;
-      index_1 <= 2'd0;
+      slot_1 <= 1'b0;
       filt_2 <= 1'b0;
       upd_2 <= 1'b0;
       canq_2 <= 1'b0;
       canh_2 <= 1'b0;
       quad_2 <= 1'b0;
       first_2 <= 1'b0;
-      index_2 <= 2'd0;
+      slot_2 <= 1'b0;
       upd_3 <= 1'b0;
       canh_3 <= 1'b0;
       quad_3 <= 1'b0;
-      index_3 <= 2'd0;
+      slot_3 <= 1'b0;
     end
     else begin
       filt_1 <= op_filt;
@@ -93,24 +93,27 @@ module pe #(
       canh_1 <= op_canh;
       quad_1 <= op_quad;
       first_1 <= op_first;
-      index_1 <= op_index;
+      slot_1 <= op_index[0];
       filt_2 <= filt_1;
       upd_2 <= upd_1;
       canq_2 <= canq_1;
       canh_2 <= canh_1;
       quad_2 <= quad_1;
       first_2 <= first_1;
-      index_2 <= index_1;
+      slot_2 <= slot_1;
       upd_3 <= upd_2;
       canh_3 <= canh_2;
       quad_3 <= quad_2;
-      index_3 <= index_2;
+      slot_3 <= slot_2;
     end
   end
 
   // Weights and coefficients
-  logic signed [3:0][15:0] w_i;
-  logic signed [3:0][15:0] w_q;
+  // The four weight pairs rotate through the head, which the filter and the
+  // update read in branch order, so no read select or write decode is needed.
+  logic [3:0][31:0] weight;
+  logic signed [15:0] head_i;
+  logic signed [15:0] head_q;
   logic signed [COEFS-1:0][15:0] c_i;
   logic signed [COEFS-1:0][15:0] c_q;
   logic signed [COEFS-1:0][11:0] r_i;
@@ -138,13 +141,15 @@ module pe #(
   assign e_i = e[31:16];
   assign e_q = e[15:0];
   assign coef_index = (COEFS > 1) ? op_index[0] : 1'b0;
+  assign head_i = weight[0][31:16];
+  assign head_q = weight[0][15:0];
 
   always_comb begin
     left_a = 16'sd0;
     left_b = 16'sd0;
     if (op_filt) begin
-      left_a = w_i[op_index];
-      left_b = w_q[op_index];
+      left_a = head_i;
+      left_b = head_q;
     end
     else if (op_upd) begin
       left_a = e_i;
@@ -248,7 +253,7 @@ module pe #(
   logic [0:0] res_index_2;
   logic signed [32:0] replica_sum;
 
-  assign res_index_2 = (COEFS > 1) ? index_2[0] : 1'b0;
+  assign res_index_2 = (COEFS > 1) ? slot_2 : 1'b0;
   assign x_res = x_own[(COEFS-1-res_index_2)*24 +: 24];
   assign x_part = quad_2 ? x_res[11:0] : x_res[23:12];
   assign replica_sum = term + 33'sd65536;
@@ -289,36 +294,40 @@ module pe #(
   assign grad_shifted = grad_scaled >>> step;
   assign grad_plus = grad_shifted + 19'sd1;
   assign grad_rounded = 18'(grad_plus >>> 1);
-  assign coef_index_3 = (COEFS > 1) ? index_3[0] : 1'b0;
-  assign base = upd_3 ? (quad_3 ? w_q[index_3] : w_i[index_3]) : (quad_3 ? c_q[coef_index_3] : c_i[coef_index_3]);
+  assign coef_index_3 = (COEFS > 1) ? slot_3 : 1'b0;
+  assign base = upd_3 ? (quad_3 ? head_q : head_i) : (quad_3 ? c_q[coef_index_3] : c_i[coef_index_3]);
   assign updated = upd_3 ? (19'(base) - 19'(grad_rounded)) : (19'(base) + 19'(grad_rounded));
   assign clamped = (updated > 19'sd32767) ? 16'sh7fff : ((updated < -19'sd32768) ? 16'sh8000 : updated[15:0]);
 
-  assign weight_write = upd_3 | init;
-  assign coef_write = canh_3 | init;
+  // Rotate after the second product of each filter tap, and write each
+  // updated pair at the tail once its Q half is ready
+  logic rotate_filt;
+  logic rotate_upd;
+  logic signed [15:0] upd_hold;
+  logic [3:0][31:0] weight_init;
+
+  assign rotate_filt = op_filt && op_quad;
+  assign rotate_upd = upd_3 && quad_3;
+  assign weight_write = rotate_filt || rotate_upd || init;
+  assign coef_write = canh_3 || init;
+  assign weight_init = {96'd0, (INDEX == 0) ? UNIT : 16'sd0, 16'sd0};
+
+  always_ff @(posedge data_clk) begin
+    if (upd_3 && !quad_3) begin
+      upd_hold <= clamped;
+    end
+  end
 
   always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < 4; b++) begin
-        w_i[b] <= (INDEX == 0 && b == 0) ? UNIT : 16'sd0;
-        w_q[b] <= 16'sd0;
-      end
+      weight <= weight_init;
     end
     else if (init) begin
-      for (int b = 0; b < 4; b++) begin
-        w_i[b] <= (INDEX == 0 && b == 0) ? UNIT : 16'sd0;
-        w_q[b] <= 16'sd0;
-      end
+      weight <= weight_init;
     end
     else begin
-      for (int b = 0; b < 4; b++) begin
-        if (upd_3 && index_3 == b[1:0] && !quad_3) begin
-          w_i[b] <= clamped;
-        end
-        if (upd_3 && index_3 == b[1:0] && quad_3) begin
-          w_q[b] <= clamped;
-        end
-      end
+      weight[2:0] <= weight[3:1];
+      weight[3] <= rotate_upd ? {upd_hold, clamped} : weight[0];
     end
   end
 
