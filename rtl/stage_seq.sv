@@ -175,7 +175,7 @@ module stage_seq
   logic [2:0] upd_step;
   logic cancel_cycle;
   logic canh_cycle;
-  logic shared_cancel;
+  logic first_coef_cycle;
 
   assign adapt_last = slot[7:0] == len_m1;
   assign apply_filter = slot <= {1'b0, len_m1};
@@ -188,7 +188,7 @@ module stage_seq
   assign upd_cycle = enabled && in_adapt && cyc >= A_UPDATE && cyc < A_UPDATE + 5'd8;
   assign cancel_cycle = enabled && in_apply && apply_cancel && cyc >= 5'd8;
   assign canh_cycle = cyc >= 5'd12;
-  assign shared_cancel = cancel_cycle && cyc[1] == 1'b0;
+  assign first_coef_cycle = cancel_cycle && cyc[1] == 1'b0;
 
   logic [1:0] index_next;
 
@@ -261,8 +261,8 @@ module stage_seq
 
       op_filt <= {PES{filt_cycle}};
       op_upd <= {PES{upd_cycle}};
-      op_canq <= {shared_cancel && !canh_cycle, shared_cancel && !canh_cycle, cancel_cycle && !canh_cycle};
-      op_canh <= {shared_cancel && canh_cycle, shared_cancel && canh_cycle, cancel_cycle && canh_cycle};
+      op_canq <= {first_coef_cycle && !canh_cycle, first_coef_cycle && !canh_cycle, cancel_cycle && !canh_cycle};
+      op_canh <= {first_coef_cycle && canh_cycle, first_coef_cycle && canh_cycle, cancel_cycle && canh_cycle};
       op_pw <= {2'b00, enabled && in_adapt && cyc == A_POWER};
       op_err <= {2'b00, enabled && in_adapt && cyc == A_ERROR};
       op_quad <= {PES{upd_cycle ? upd_step[0] : cyc[0]}};
