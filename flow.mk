@@ -9,7 +9,7 @@ SYN_DIR := build/syn
 SYN_NETLIST := $(SYN_DIR)/$(SYN_TOP).synth.v
 
 FLOW_DIR := build/flow
-FLOW_SCRIPTS := flow/setup.tcl flow/pin_file.tcl flow/scan_trace.tcl
+FLOW_SCRIPTS := flow/setup.tcl flow/pin_file.tcl flow/scan_trace.tcl tools/tools.mk
 FLOW_CONSTRAINTS := constraints/cma_top.func.sdc constraints/cma_top.ports.sdc
 export FLOW_DIR
 export FLOW_SDC := constraints/cma_top.func.sdc
@@ -68,10 +68,14 @@ $(FLOW_DIR)/6_detail_place.timing.rpt: $(FLOW_DIR)/6_detail_place.odb flow/repor
 	@FLOW_STAGE=6_detail_place $(call run_layout,flow/report_timing.tcl,$@)
 	@grep -E "^(tns|wns|worst slack)" $@
 
-# Continuous integration through the scan stitch after global placement
+# Continuous integration through the scan stitch after global placement,
+# with the constraints of each mode
+MODE_SDCS := constraints/cma_top.func.sdc constraints/cma_top.shift.sdc
 flow-ci: $(FLOW_DIR)/5_scan_stitch.odb
-	@FLOW_STAGE=5_scan_stitch $(call run_layout,scripts/check_global_place.tcl,$(FLOW_DIR)/check_global_place.log)
-	@grep -h "^FAIL\|check passed" $(FLOW_DIR)/check_global_place.log
+	@for sdc in $(MODE_SDCS); do \
+	  FLOW_STAGE=5_scan_stitch FLOW_SDC=$$sdc $(call run_layout,scripts/check_global_place.tcl,$(FLOW_DIR)/check_global_place.log); \
+	  grep -h "^checking\|^FAIL\|check passed" $(FLOW_DIR)/check_global_place.log; \
+	done
 
 check-ci-bad: $(FLOW_DIR)/5_scan_stitch.odb
 	@if FLOW_STAGE=5_scan_stitch FLOW_SDC=tests/cases/unmatched.func.sdc \
