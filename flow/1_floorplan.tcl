@@ -8,11 +8,9 @@ foreach lef $lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_verilog $::env(FLOW_NETLIST)
 link_design cma_top
-read_sdc $sdc_file
 set block [ord::get_db_block]
 
 # Measure cells and macros, each flip-flop at the area of its scan twin
-set site [[ord::get_db] findMaster [lindex $scan_twins 1]]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
