@@ -57,3 +57,11 @@ define run_equivalence
 	@cd $$(readlink -f $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -h "Verdict" run.log; exit $$status
 endef
+
+# The four tools of the flow must be installed
+.PHONY: tools-check
+tools-check:
+	@for program in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE); do \
+	  command -v $$program > /dev/null || { echo "FAIL: $$program is not installed"; exit 1; }; \
+	  echo "found $$program"; \
+	done
