@@ -1,0 +1,1220 @@
+// Canceller top-level testbench
+
+`timescale 1ns / 1ps
+
+module cma_tb;
+  import cma_model_pkg::*;
+
+  localparam int SLOT = 48;
+  localparam int LATENCY_EXTRA = 64;
+  localparam int STATUS_WAIT = 10;
+  localparam int TRANSFER_RING_CYCLES = 8;
+  localparam int CONFIG_WAIT_RING_CYCLES = 40;
+  localparam int RESTART_SETTLE = 64;
+  localparam int ERROR_LIMIT = 20;
+  localparam realtime RING_PERIOD = 50.0;
+  localparam realtime RING_PHASE = 13.1;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic in_strobe = 1'b0;
+  logic [95:0] in_sample = '0;
+  logic cap1_valid;
+  logic [23:0] cap1_data;
+  logic cap2_valid;
+  logic [23:0] cap2_data;
+  logic cap3_valid;
+  logic [23:0] cap3_data;
+  logic res_valid;
+  logic [95:0] res_data;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_in = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_load = 1'b0;
+  logic ring_out;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  cma_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_strobe  (in_strobe),
+    .in_sample  (in_sample),
+    .cap1_valid (cap1_valid),
+    .cap1_data  (cap1_data),
+    .cap2_valid (cap2_valid),
+    .cap2_data  (cap2_data),
+    .cap3_valid (cap3_valid),
+    .cap3_data  (cap3_data),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_shift (ring_shift),
+    .ring_load  (ring_load),
+    .ring_out   (ring_out),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Clocks
+  real period_ns = 7.272;
+  string test_name = "workload";
+  longint cycle = 0;
+  realtime last_fall = 0.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      if (!clk)
+        last_fall = $realtime;
+    end
+  end
+
+  initial begin
+    #(RING_PHASE);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Errors and the end of a run
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  always @(errors)
+    if (errors >= ERROR_LIMIT) begin
+      $display("stopping after %0d errors", errors);
+      finish_run();
+    end
+
+  // Watchdog, set by each test
+  realtime watchdog_ns = 2.0e6;
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        $display("ERROR: watchdog expired after %0.0f ns in test %s", watchdog_ns, test_name);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // Pseudo-random numbers of the bench's own, the same in every simulator
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic real random_unit();
+    return real'(random_word() >> 8) / 16777216.0;
+  endfunction
+
+  function automatic int clamp12(int value);
+    if (value > 2047)
+      return 2047;
+    if (value < -2048)
+      return -2048;
+    return value;
+  endfunction
+
+  // Stimulus
+  typedef enum {STIM_SOURCES, STIM_RANDOM, STIM_FULL_SCALE} stimulus_t;
+
+  localparam real TWO_PI = 6.283185307179586;
+  stimulus_t stimulus = STIM_SOURCES;
+  real source_amplitude[4] = '{0.40, 0.30, 0.20, 0.15};
+  real antenna_phase[4][4];
+  int full_scale_run[4][2];
+  int full_scale_value[4][2];
+
+  function automatic void set_stimulus(stimulus_t kind);
+    stimulus = kind;
+    for (int j = 0; j < 4; j++)
+      for (int b = 0; b < 4; b++)
+        antenna_phase[j][b] = TWO_PI * random_unit();
+    for (int b = 0; b < 4; b++)
+      for (int part = 0; part < 2; part++) begin
+        full_scale_run[b][part] = 0;
+        full_scale_value[b][part] = 2047;
+      end
+  endfunction
+
+  function automatic logic [95:0] pack_sample(int value_i[4], int value_q[4]);
+    logic [95:0] word;
+    for (int b = 0; b < 4; b++) begin
+      word[95 - 24 * b -: 12] = 12'(value_i[b]);
+      word[83 - 24 * b -: 12] = 12'(value_q[b]);
+    end
+    return word;
+  endfunction
+
+  function automatic logic [95:0] next_sample();
+    int value_i[4];
+    int value_q[4];
+    real phase[4];
+    real sum_i;
+    real sum_q;
+    case (stimulus)
+      STIM_SOURCES: begin
+        for (int j = 0; j < 4; j++)
+          phase[j] = TWO_PI * random_unit();
+        for (int b = 0; b < 4; b++) begin
+          sum_i = 0.0;
+          sum_q = 0.0;
+          for (int j = 0; j < 4; j++) begin
+            sum_i += source_amplitude[j] * $cos(phase[j] + antenna_phase[j][b]);
+            sum_q += source_amplitude[j] * $sin(phase[j] + antenna_phase[j][b]);
+          end
+          value_i[b] = clamp12($rtoi(sum_i * 2047.0 + 4.0 * random_unit() + 1000.0) - 1002);
+          value_q[b] = clamp12($rtoi(sum_q * 2047.0 + 4.0 * random_unit() + 1000.0) - 1002);
+        end
+      end
+      STIM_RANDOM: begin
+        for (int b = 0; b < 4; b++) begin
+          value_i[b] = int'(random_word() % 4096) - 2048;
+          value_q[b] = int'(random_word() % 4096) - 2048;
+        end
+      end
+      default: begin
+        // Hold each part at one rail for a random run, then step to the other
+        for (int b = 0; b < 4; b++) begin
+          for (int part = 0; part < 2; part++) begin
+            if (full_scale_run[b][part] == 0) begin
+              full_scale_run[b][part] = 1 + int'(random_word() % 6);
+              full_scale_value[b][part] = (random_word() % 2 == 0) ? 2047 : -2048;
+            end
+            full_scale_run[b][part]--;
+          end
+          value_i[b] = full_scale_value[b][0];
+          value_q[b] = full_scale_value[b][1];
+        end
+      end
+    endcase
+    return pack_sample(value_i, value_q);
+  endfunction
+
+  // Settings frames
+  function automatic frame_t make_frame(int length, logic [2:0] enable, int mu_w, int mu_c,
+                                        int modulus);
+    frame_t frame;
+    frame = FRAME_RESET;
+    frame.len_m1 = 8'(length - 1);
+    frame.enable = enable;
+    for (int s = 0; s < STAGES; s++) begin
+      frame.mu_w[s] = 4'(mu_w);
+      frame.mu_c[s] = 4'(mu_c);
+    end
+    frame.modulus = 16'(modulus);
+    return frame;
+  endfunction
+
+  function automatic string frame_text(frame_t frame);
+    return $sformatf("N=%0d enable=%b mu_w=%0d/%0d/%0d mu_c=%0d/%0d/%0d modulus=0x%04h clear=%b",
+                     block_length(frame), frame.enable, frame.mu_w[0], frame.mu_w[1],
+                     frame.mu_w[2], frame.mu_c[0], frame.mu_c[1], frame.mu_c[2],
+                     frame.modulus, frame.clear_status);
+  endfunction
+
+  function automatic bit same_settings(frame_t left, frame_t right);
+    return left[50:0] == right[50:0];
+  endfunction
+
+  // Expected core state
+  typedef enum {CORE_RESET, CORE_WAIT_CONFIG, CORE_RUN, CORE_RESTART} core_state_t;
+
+  core_state_t core_state = CORE_RESET;
+  frame_t pending = FRAME_RESET;
+  bit pending_known = 1'b0;
+  frame_t pending_before = FRAME_RESET;
+  frame_t ring_config = FRAME_RESET;
+  realtime quiet_from = -1.0;
+  realtime quiet_until = -1.0;
+
+  logic [2:0] status_overrun = '0;
+  logic status_restart = 1'b0;
+  int status_dropped = 0;
+  bit status_known = 1'b1;
+  logic [63:0] status_copy = '0;
+  bit status_copy_known = 1'b1;
+  logic [63:0] shift_expect = '0;
+  bit shift_expect_known = 1'b0;
+  int loads_since_ring_reset = 0;
+
+  function automatic logic [63:0] status_frame();
+    logic [63:0] frame;
+    frame = '0;
+    frame[2:0] = status_overrun;
+    frame[3] = status_restart;
+    frame[19:4] = 16'(status_dropped);
+    return frame;
+  endfunction
+
+  function automatic bit in_quiet_window();
+    return $realtime >= quiet_from && $realtime <= quiet_until;
+  endfunction
+
+  function automatic void count_drop();
+    if (in_quiet_window())
+      fail("bench schedule: a strobe is discarded while a transfer takes its status snapshot");
+    if (status_dropped < 65535)
+      status_dropped++;
+  endfunction
+
+  // Blocks in flight
+  typedef struct {
+    int id;
+    int length;
+    frame_t tag;
+    longint last_cycle;
+    bit spaced;
+    int res_left;
+    longint first_res_cycle;
+    longint last_res_cycle;
+    realtime first_cap3_time;
+    realtime last_cap1_time;
+  } block_t;
+
+  typedef struct {
+    logic [95:0] word;
+    int block;
+    int index;
+  } expect_t;
+
+  // Expected outputs in circular buffers, one per port
+  localparam int DEPTH = 4096;
+
+  cma_model model;
+  block_t book[int];
+  expect_t res_fifo[DEPTH];
+  int res_head = 0;
+  int res_count = 0;
+  expect_t cap_fifo[STAGES][DEPTH];
+  int cap_head[STAGES] = '{0, 0, 0};
+  int cap_count[STAGES] = '{0, 0, 0};
+
+  function automatic void push_residual(expect_t item);
+    if (res_count == DEPTH) begin
+      fail("bench: too many residuals expected");
+      return;
+    end
+    res_fifo[(res_head + res_count) % DEPTH] = item;
+    res_count++;
+  endfunction
+
+  function automatic expect_t pop_residual();
+    expect_t item;
+    item = res_fifo[res_head];
+    res_head = (res_head + 1) % DEPTH;
+    res_count--;
+    return item;
+  endfunction
+
+  function automatic void push_capture(int s, expect_t item);
+    if (cap_count[s] == DEPTH) begin
+      fail("bench: too many captured samples expected");
+      return;
+    end
+    cap_fifo[s][(cap_head[s] + cap_count[s]) % DEPTH] = item;
+    cap_count[s]++;
+  endfunction
+
+  function automatic expect_t pop_capture(int s);
+    expect_t item;
+    item = cap_fifo[s][cap_head[s]];
+    cap_head[s] = (cap_head[s] + 1) % DEPTH;
+    cap_count[s]--;
+    return item;
+  endfunction
+
+  function automatic int expected_outputs();
+    return res_count + cap_count[0] + cap_count[1] + cap_count[2];
+  endfunction
+
+  int fill = 0;
+  frame_t tag = FRAME_RESET;
+  int block_id = 0;
+  int next_block_id = 0;
+  int previous_length = 0;
+  longint previous_strobe_cycle = 0;
+  bit block_spaced = 1'b1;
+  bit overrun_next = 1'b0;
+  int overrun_left = 0;
+  int blocks_started = 0;
+  int blocks_completed = 0;
+  int blocks_finished = 0;
+  int latency_margin_min = 1 << 30;
+  int latency_checked = 0;
+  frame_t last_tag = FRAME_RESET;
+
+  function automatic void unpack_into_model(logic [95:0] sample, int index);
+    for (int b = 0; b < BRANCHES; b++) begin
+      model.in_i[index][b] = int'(signed'(sample[95 - 24 * b -: 12]));
+      model.in_q[index][b] = int'(signed'(sample[83 - 24 * b -: 12]));
+    end
+  endfunction
+
+  function automatic void complete_block(longint at_cycle);
+    block_t entry;
+    expect_t item;
+    string note;
+    int length;
+    int value_i[4];
+    int value_q[4];
+    length = block_length(tag);
+    model.run_block(tag);
+
+    entry.id = block_id;
+    entry.length = length;
+    entry.tag = tag;
+    entry.last_cycle = at_cycle;
+    entry.spaced = block_spaced;
+    entry.res_left = length;
+    entry.first_res_cycle = 0;
+    entry.last_res_cycle = 0;
+    entry.first_cap3_time = 0.0;
+    entry.last_cap1_time = 0.0;
+    book[block_id] = entry;
+
+    // Queue the expected outputs of every stage
+    for (int n = 0; n < length; n++) begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        value_i[b] = model.res_i[n][b];
+        value_q[b] = model.res_q[n][b];
+      end
+      item.word = pack_sample(value_i, value_q);
+      item.block = block_id;
+      item.index = n;
+      push_residual(item);
+      for (int s = 0; s < STAGES; s++) begin
+        if (!model.cap_on[s])
+          continue;
+        item.word = {72'd0, 12'(model.cap_i[s][n]), 12'(model.cap_q[s][n])};
+        push_capture(s, item);
+      end
+    end
+
+    note = block_spaced ? "" : ", samples closer than the slot";
+    $display("[%0d] block %0d accepted, %s%s", at_cycle, block_id, frame_text(tag), note);
+    last_tag = tag;
+    previous_length = length;
+    fill = 0;
+    blocks_completed++;
+  endfunction
+
+  // Predict what the core does with a strobe sampled at the given cycle
+  function automatic void predict(logic [95:0] sample, longint at_cycle);
+    case (core_state)
+      CORE_RESET:
+        return;
+      CORE_WAIT_CONFIG, CORE_RESTART: begin
+        count_drop();
+        return;
+      end
+      default: ;
+    endcase
+
+    if (overrun_left > 0) begin
+      overrun_left--;
+      count_drop();
+      return;
+    end
+
+    if (fill == 0) begin
+      if (!pending_known)
+        fail("bench schedule: a block starts while the core's settings are unknown");
+      if (in_quiet_window() && !same_settings(pending, pending_before))
+        fail("bench schedule: a block starts while its settings are in transfer");
+      tag = pending;
+
+      // Restart on a shorter block
+      if (previous_length != 0 && block_length(tag) < previous_length) begin
+        $display("[%0d] shorter block length %0d after %0d, restart expected", at_cycle,
+                 block_length(tag), previous_length);
+        core_state = CORE_RESTART;
+        status_restart = 1'b1;
+        count_drop();
+        return;
+      end
+
+      // Discard a block that finds both banks held
+      if (overrun_next) begin
+        $display("[%0d] block expected to overrun stage 1", at_cycle);
+        overrun_next = 1'b0;
+        overrun_left = block_length(tag) - 1;
+        status_overrun[0] = 1'b1;
+        count_drop();
+        return;
+      end
+
+      block_id = next_block_id;
+      next_block_id++;
+      blocks_started++;
+      block_spaced = 1'b1;
+    end else if (at_cycle - previous_strobe_cycle < SLOT) begin
+      block_spaced = 1'b0;
+    end
+
+    previous_strobe_cycle = at_cycle;
+    unpack_into_model(sample, fill);
+    fill++;
+    if (fill == block_length(tag))
+      complete_block(at_cycle);
+  endfunction
+
+  // Drive one strobe at a falling edge and return at the next one
+  task automatic send(logic [95:0] sample);
+    if ($realtime != last_fall)
+      @(negedge clk);
+    in_strobe = 1'b1;
+    in_sample = sample;
+    predict(sample, cycle + 1);
+    @(negedge clk);
+    in_strobe = 1'b0;
+  endtask
+
+  // End a restart once the last residual has left and the core is idle
+  task automatic settle_restart();
+    longint limit;
+    if (res_count > 1)
+      return;
+    limit = cycle + 4 * SLOT * 256;
+    while (res_count != 0 && cycle < limit)
+      @(negedge clk);
+    if (res_count != 0)
+      fail("restart: residuals still expected after the drain time");
+    repeat (RESTART_SETTLE) @(negedge clk);
+    $display("[%0d] restart: the core is idle, input resumes", cycle);
+    core_state = CORE_RUN;
+    previous_length = 0;
+  endtask
+
+  task automatic send_spaced(int gap);
+    if (core_state == CORE_RESTART)
+      settle_restart();
+    send(next_sample());
+    repeat (gap - 1) @(negedge clk);
+  endtask
+
+  task automatic feed(int count, int gap);
+    repeat (count)
+      send_spaced(gap);
+  endtask
+
+  // Output monitor, a quarter period after each rising edge
+  logic [23:0] cap_last[STAGES];
+  logic [95:0] res_last = '0;
+  int reset_low_samples = 0;
+  realtime first_cap3_time = 0.0;
+
+  function automatic void check_zero_outputs();
+    if (cap1_valid !== 1'b0 || cap2_valid !== 1'b0 || cap3_valid !== 1'b0 ||
+        res_valid !== 1'b0)
+      fail("a valid is not 0 while rst_n is low");
+    if (cap1_data !== '0 || cap2_data !== '0 || cap3_data !== '0 || res_data !== '0)
+      fail("a data port is not 0 while rst_n is low");
+  endfunction
+
+  function automatic void check_capture(int s, logic valid, logic [23:0] data);
+    expect_t item;
+    if (valid !== 1'b1 && valid !== 1'b0) begin
+      fail($sformatf("cap%0d_valid is unknown", s + 1));
+      return;
+    end
+    if (!valid) begin
+      if (data !== cap_last[s])
+        fail($sformatf("cap%0d_data changed from %h to %h without a valid", s + 1,
+                       cap_last[s], data));
+      cap_last[s] = data;
+      return;
+    end
+    cap_last[s] = data;
+    if (cap_count[s] == 0) begin
+      fail($sformatf("cap%0d_valid with no captured sample expected (data %h)", s + 1, data));
+      return;
+    end
+    item = pop_capture(s);
+    if (data !== item.word[23:0])
+      fail($sformatf("stage %0d capture, block %0d sample %0d: got I %0d Q %0d, expected I %0d Q %0d",
+                     s + 1, item.block, item.index, signed'(data[23:12]), signed'(data[11:0]),
+                     signed'(item.word[23:12]), signed'(item.word[11:0])));
+    if (book.exists(item.block)) begin
+      if (s == 2 && item.index == 0)
+        book[item.block].first_cap3_time = $realtime;
+      if (s == 0 && item.index == book[item.block].length - 1)
+        book[item.block].last_cap1_time = $realtime;
+    end
+  endfunction
+
+  function automatic void finish_block(int id);
+    block_t entry;
+    string note;
+    int target;
+    int latency;
+    entry = book[id];
+    target = 3 * SLOT * entry.length + LATENCY_EXTRA;
+    latency = int'(entry.last_res_cycle - entry.last_cycle);
+    if (entry.spaced) begin
+      latency_checked++;
+      if (target - latency < latency_margin_min)
+        latency_margin_min = target - latency;
+      if (latency > target)
+        fail($sformatf("block %0d: latency %0d cycles exceeds the target %0d", id, latency, target));
+    end
+    note = entry.spaced ? "" : " (not held to the target)";
+    $display("[%0d] block %0d done, latency %0d cycles, target %0d, margin %0d%s", cycle, id,
+             latency, target, target - latency, note);
+    blocks_finished++;
+  endfunction
+
+  function automatic void check_residual();
+    expect_t item;
+    string detail;
+    if (res_valid !== 1'b1 && res_valid !== 1'b0) begin
+      fail("res_valid is unknown");
+      return;
+    end
+    if (!res_valid) begin
+      if (res_data !== res_last)
+        fail("res_data changed without res_valid");
+      res_last = res_data;
+      return;
+    end
+    res_last = res_data;
+    if (res_count == 0) begin
+      fail($sformatf("res_valid with no residual expected (data %h)", res_data));
+      return;
+    end
+    item = pop_residual();
+    if (res_data !== item.word) begin
+      detail = "";
+      for (int b = 0; b < BRANCHES; b++)
+        if (res_data[95 - 24 * b -: 24] !== item.word[95 - 24 * b -: 24])
+          detail = {detail, $sformatf(" branch %0d got I %0d Q %0d expected I %0d Q %0d;", b,
+                                      signed'(res_data[95 - 24 * b -: 12]),
+                                      signed'(res_data[83 - 24 * b -: 12]),
+                                      signed'(item.word[95 - 24 * b -: 12]),
+                                      signed'(item.word[83 - 24 * b -: 12]))};
+      fail($sformatf("stage 3 residual, block %0d sample %0d:%s", item.block, item.index, detail));
+    end
+    if (!book.exists(item.block))
+      return;
+    if (item.index == 0)
+      book[item.block].first_res_cycle = cycle;
+    book[item.block].last_res_cycle = cycle;
+    book[item.block].res_left--;
+    if (book[item.block].res_left == 0)
+      finish_block(item.block);
+  endfunction
+
+  initial begin
+    realtime quarter;
+    foreach (cap_last[s])
+      cap_last[s] = '0;
+    forever begin
+      @(posedge clk);
+      quarter = period_ns / 4.0;
+      #(quarter);
+      if (!rst_n) begin
+        reset_low_samples++;
+        if (reset_low_samples > 1)
+          check_zero_outputs();
+        foreach (cap_last[s])
+          cap_last[s] = '0;
+        res_last = '0;
+        continue;
+      end
+      reset_low_samples = 0;
+      check_capture(0, cap1_valid, cap1_data);
+      check_capture(1, cap2_valid, cap2_data);
+      check_capture(2, cap3_valid, cap3_data);
+      check_residual();
+    end
+  end
+
+  // Wait until every expected output has left
+  task automatic drain();
+    longint limit;
+    limit = cycle + 4 * SLOT * 256 + 1000;
+    while (expected_outputs() != 0 && cycle < limit)
+      @(negedge clk);
+    if (res_count != 0)
+      fail($sformatf("%0d residuals never came, the first is block %0d sample %0d",
+                     res_count, res_fifo[res_head].block, res_fifo[res_head].index));
+    for (int s = 0; s < STAGES; s++)
+      if (cap_count[s] != 0)
+        fail($sformatf("%0d stage %0d captures never came, the first is block %0d sample %0d",
+                       cap_count[s], s + 1, cap_fifo[s][cap_head[s]].block,
+                       cap_fifo[s][cap_head[s]].index));
+    repeat (200) @(negedge clk);
+  endtask
+
+  // Ring access, driven on falling edges of ring_clk
+  bit ring_busy = 1'b0;
+
+  function automatic void start_transfer(logic [63:0] frame);
+    realtime load_time;
+    load_time = $realtime + RING_PERIOD / 2.0;
+    shift_expect = status_copy;
+    shift_expect_known = status_copy_known;
+    ring_config = frame_t'(frame);
+    status_copy = status_frame();
+    status_copy_known = status_known;
+    if (ring_config.clear_status) begin
+      status_overrun = '0;
+      status_restart = 1'b0;
+      status_dropped = 0;
+    end
+    pending_before = pending;
+    pending = frame_t'(frame);
+    pending_known = 1'b1;
+    quiet_from = load_time - 2.0 * period_ns;
+    quiet_until = load_time + TRANSFER_RING_CYCLES * RING_PERIOD + 4.0 * period_ns;
+    loads_since_ring_reset++;
+  endfunction
+
+  task automatic ring_frame(logic [63:0] frame_in, bit load, bit shift_with_load,
+                            output logic [63:0] frame_out);
+    for (int i = 0; i < 64; i++) begin
+      @(negedge ring_clk);
+      frame_out[i] = ring_out;
+      ring_in = frame_in[i];
+      ring_shift = 1'b1;
+    end
+    @(negedge ring_clk);
+    ring_in = 1'b0;
+    ring_shift = 1'b0;
+    if (load) begin
+      ring_load = 1'b1;
+      ring_shift = shift_with_load;
+      start_transfer(frame_in);
+      @(negedge ring_clk);
+      ring_load = 1'b0;
+      ring_shift = 1'b0;
+    end
+  endtask
+
+  task automatic check_shifted(logic [63:0] got, logic [63:0] expected, bit known, string what);
+    if (!known) begin
+      $display("ring: %s not compared, the status copy is not known", what);
+      return;
+    end
+    $display("ring: %s is %h", what, got);
+    if (got !== expected)
+      fail($sformatf("ring: %s is %h, expected %h", what, got, expected));
+  endtask
+
+  task automatic ring_write(frame_t frame, bit shift_with_load = 1'b0);
+    logic [63:0] unused;
+    ring_busy = 1'b1;
+    $display("[%0d] ring load: %s", cycle, frame_text(frame));
+    ring_frame(frame, 1'b1, shift_with_load, unused);
+    repeat (STATUS_WAIT) @(negedge ring_clk);
+    ring_busy = 1'b0;
+  endtask
+
+  // Read the status: load, wait, load again, shift it out
+  task automatic read_status(frame_t frame);
+    logic [63:0] shifted;
+    logic [63:0] expected;
+    bit known;
+    ring_busy = 1'b1;
+    ring_frame(frame, 1'b1, 1'b0, shifted);
+    repeat (STATUS_WAIT) @(negedge ring_clk);
+    ring_frame(frame, 1'b1, 1'b0, shifted);
+    expected = shift_expect;
+    known = shift_expect_known && status_known;
+    repeat (2) @(negedge ring_clk);
+    ring_frame(frame, 1'b0, 1'b0, shifted);
+    ring_busy = 1'b0;
+    $display("[%0d] status: overrun %b, restart %b, dropped %0d", cycle, shifted[2:0],
+             shifted[3], shifted[19:4]);
+    if (!known) begin
+      $display("status not compared, the expected status is not known");
+      return;
+    end
+    if (shifted !== expected)
+      fail($sformatf("status frame %h, expected overrun %b, restart %b, dropped %0d", shifted,
+                     expected[2:0], expected[3], expected[19:4]));
+  endtask
+
+  // Resets
+  function automatic void lose_blocks();
+    res_count = 0;
+    foreach (cap_count[s])
+      cap_count[s] = 0;
+    book.delete();
+    model.reset();
+    fill = 0;
+    previous_length = 0;
+    overrun_left = 0;
+    overrun_next = 1'b0;
+    status_overrun = '0;
+    status_restart = 1'b0;
+    status_dropped = 0;
+    pending_known = 1'b0;
+  endfunction
+
+  function automatic void take_config_after_reset();
+    pending = ring_config;
+    pending_known = 1'b1;
+    status_copy_known = 1'b0;
+    if (ring_config.clear_status)
+      status_known = 1'b0;
+    core_state = CORE_RUN;
+  endfunction
+
+  task automatic wait_config();
+    int cycles;
+    cycles = $rtoi(CONFIG_WAIT_RING_CYCLES * RING_PERIOD / period_ns) + 1;
+    repeat (cycles) @(negedge clk);
+    take_config_after_reset();
+  endtask
+
+  // Reset the core alone, with strobes while it is low and in the first cycle after
+  task automatic core_reset(int low_cycles);
+    $display("[%0d] rst_n asserted after %0d loads since the ring reset, %0d residuals in flight",
+             cycle, loads_since_ring_reset, res_count);
+    rst_n = 1'b0;
+    core_state = CORE_RESET;
+    lose_blocks();
+    for (int i = 1; i < low_cycles; i++) begin
+      if (i % SLOT == 0)
+        send(next_sample());
+      else
+        @(negedge clk);
+    end
+    rst_n = 1'b1;
+    core_state = CORE_WAIT_CONFIG;
+    send(next_sample());
+    $display("[%0d] rst_n released, strobe in the first cycle", cycle);
+    wait_config();
+  endtask
+
+  task automatic ring_reset(bit load_first_cycle);
+    $display("[%0d] ring_rst_n asserted after %0d loads", cycle, loads_since_ring_reset);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_config = FRAME_RESET;
+    status_copy = '0;
+    status_copy_known = 1'b1;
+    shift_expect_known = 1'b0;
+    loads_since_ring_reset = 0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    if (load_first_cycle) begin
+      // The frame in the shift register after its reset is not specified, so the
+      // bench starts no block and reads no settings until the next known load
+      ring_load = 1'b1;
+      shift_expect = status_copy;
+      shift_expect_known = 1'b1;
+      status_copy = status_frame();
+      pending_known = 1'b0;
+      status_known = 1'b0;
+      quiet_from = $realtime;
+      quiet_until = $realtime + (TRANSFER_RING_CYCLES + 1) * RING_PERIOD;
+      loads_since_ring_reset++;
+      $display("[%0d] ring_rst_n released, load in the first ring cycle", cycle);
+      @(negedge ring_clk);
+      ring_load = 1'b0;
+    end else begin
+      $display("[%0d] ring_rst_n released", cycle);
+    end
+  endtask
+
+  // Power-up and settings
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_state = CORE_WAIT_CONFIG;
+    wait_config();
+    status_copy_known = 1'b1;
+    status_copy = '0;
+    $display("[%0d] out of reset", cycle);
+  endtask
+
+  task automatic configure(frame_t frame);
+    ring_write(frame);
+    @(negedge clk);
+  endtask
+
+  // Run blocks with the given settings, loading each next frame early in the block before
+  task automatic run_blocks(frame_t frames[$], int gap);
+    int target;
+    int started;
+    bit loaded;
+    for (int i = 0; i < frames.size(); i++) begin
+      target = blocks_completed + 1;
+      started = blocks_started;
+      loaded = 1'b0;
+      while (blocks_completed < target) begin
+        send_spaced(gap);
+        if (!loaded && blocks_started > started && i + 1 < frames.size() &&
+            frames[i + 1] != frames[i]) begin
+          wait (!ring_busy);
+          fork
+            ring_write(frames[i + 1]);
+          join_none
+          loaded = 1'b1;
+        end
+      end
+      if (last_tag != frames[i])
+        fail($sformatf("bench schedule: block %0d ran with %s", block_id, frame_text(last_tag)));
+    end
+  endtask
+
+  task automatic end_checks();
+    drain();
+    wait (!ring_busy);
+    read_status(pending);
+    drain();
+    if (latency_checked == 0)
+      $display("no block was held to the latency target");
+    else
+      $display("latency checked on %0d blocks, smallest margin %0d cycles", latency_checked,
+               latency_margin_min);
+  endtask
+
+  // Steady-state figures of a run at the nominal spacing
+  task automatic report_throughput(int first, int last, bit figures);
+    real per_sample;
+    int samples;
+    realtime from_ns;
+    realtime to_ns;
+    realtime block_ns;
+    int periods;
+    samples = 0;
+    for (int id = first; id < last; id++)
+      samples += book[id].length;
+    per_sample = real'(book[last].last_res_cycle - book[first].last_res_cycle) / real'(samples);
+    $display("residual spacing over blocks %0d to %0d: %0.3f cycles per sample", first, last,
+             per_sample);
+    if (per_sample > real'(SLOT))
+      fail($sformatf("residuals leave every %0.3f cycles, more than %0d", per_sample, SLOT));
+    if (!figures)
+      return;
+    $display("FIGURE cycles_per_sample %0.3f", per_sample);
+    $display("FIGURE latency_margin_cycles %0d", latency_margin_min);
+
+    // Take whole block periods from stage 3's first capture to stage 1's last
+    block_ns = real'(SLOT * book[0].length) * period_ns;
+    from_ns = book[0].first_cap3_time - period_ns / 4.0;
+    periods = $rtoi((book[last].last_cap1_time - from_ns) / block_ns);
+    to_ns = from_ns + periods * block_ns;
+    if (periods < 2)
+      fail($sformatf("only %0d block periods with all stages processing", periods));
+    $display("power window: %0d block periods with all three stages processing", periods);
+    $display("FIGURE power_from_ns %0d", $rtoi(from_ns + 0.5));
+    $display("FIGURE power_to_ns %0d", $rtoi(to_ns));
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    frame_t frames[$];
+    watchdog_ns = 1.6e6 * (period_ns / 7.272);
+    set_stimulus(STIM_SOURCES);
+    configure(make_frame(256, 3'b111, 10, 5, 'h2000));
+    for (int i = 0; i < 8; i++)
+      frames.push_back(pending);
+    run_blocks(frames, SLOT);
+    end_checks();
+    if (blocks_finished != 8)
+      fail($sformatf("%0d of 8 blocks finished", blocks_finished));
+    else
+      report_throughput(1, 7, 1'b1);
+  endtask
+
+  task automatic test_short();
+    frame_t frames[$];
+    watchdog_ns = 0.6e6 * (period_ns / 7.272);
+    set_stimulus(STIM_SOURCES);
+    configure(make_frame(64, 3'b111, 9, 4, 'h2000));
+    for (int i = 0; i < 10; i++)
+      frames.push_back(pending);
+    run_blocks(frames, SLOT);
+    end_checks();
+    if (blocks_finished != 10)
+      fail($sformatf("%0d of 10 blocks finished", blocks_finished));
+    else
+      report_throughput(1, 9, 1'b0);
+  endtask
+
+  task automatic test_length();
+    frame_t long_frame;
+    frame_t short_frame;
+    watchdog_ns = 1.6e6 * (period_ns / 7.272);
+    set_stimulus(STIM_SOURCES);
+    long_frame = make_frame(256, 3'b111, 10, 5, 'h2000);
+    short_frame = make_frame(64, 3'b111, 10, 5, 'h2000);
+    configure(long_frame);
+    run_blocks('{long_frame, short_frame, short_frame, long_frame}, SLOT);
+    end_checks();
+    if (!status_restart)
+      fail("bench schedule: no restart happened");
+    if (blocks_finished != 4)
+      fail($sformatf("%0d of 4 blocks finished", blocks_finished));
+  endtask
+
+  task automatic test_enable();
+    frame_t frames[$];
+    watchdog_ns = 0.6e6 * (period_ns / 7.272);
+    set_stimulus(STIM_SOURCES);
+    configure(make_frame(64, 3'b111, 8, 4, 'h2000));
+    frames = '{make_frame(64, 3'b111, 8, 4, 'h2000), make_frame(64, 3'b110, 8, 4, 'h2000),
+               make_frame(64, 3'b101, 8, 4, 'h2000), make_frame(64, 3'b011, 8, 4, 'h2000),
+               make_frame(64, 3'b111, 8, 4, 'h2000), make_frame(64, 3'b000, 8, 4, 'h2000),
+               make_frame(64, 3'b111, 8, 4, 'h2000)};
+    run_blocks(frames, SLOT);
+    end_checks();
+    if (blocks_finished != frames.size())
+      fail($sformatf("%0d of %0d blocks finished", blocks_finished, frames.size()));
+  endtask
+
+  task automatic test_config();
+    frame_t first;
+    frame_t second;
+    frame_t third;
+    frame_t zero_frame;
+    logic [63:0] unused;
+    watchdog_ns = 0.6e6 * (period_ns / 7.272);
+    set_stimulus(STIM_RANDOM);
+    first = make_frame(64, 3'b111, 10, 5, 'h2000);
+    second = make_frame(64, 3'b111, 7, 3, 'h1800);
+    third = make_frame(64, 3'b111, 12, 8, 'h2800);
+    third.mu_w[1] = 4'd6;
+    third.mu_c[2] = 4'd2;
+    configure(first);
+
+    // Load with ring_shift high in the same cycle
+    feed(1, SLOT);
+    fork
+      ring_write(second, 1'b1);
+    join_none
+    feed(block_length(first) - 1, SLOT);
+
+    // Load twice in consecutive ring cycles, so the second frame is the status copy
+    feed(1, SLOT);
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    fork
+      begin
+        ring_frame(third, 1'b1, 1'b0, unused);
+        if (!shift_expect_known)
+          fail("bench schedule: the status copy is not known before the double load");
+        zero_frame = frame_t'(shift_expect);
+        $display("[%0d] ring: second load in the next ring cycle, frame %s", cycle,
+                 frame_text(zero_frame));
+        ring_load = 1'b1;
+        @(negedge ring_clk);
+        ring_load = 1'b0;
+        ring_config = zero_frame;
+        pending_before = pending;
+        pending = zero_frame;
+        quiet_until = $realtime + 2 * (TRANSFER_RING_CYCLES + 1) * RING_PERIOD;
+        status_copy_known = 1'b0;
+        loads_since_ring_reset++;
+        repeat (2 * TRANSFER_RING_CYCLES) @(negedge ring_clk);
+        ring_busy = 1'b0;
+      end
+    join_none
+    feed(block_length(second) - 1, SLOT);
+
+    run_blocks('{zero_frame, third, first}, SLOT);
+    end_checks();
+    if (blocks_finished != 5)
+      fail($sformatf("%0d of 5 blocks finished", blocks_finished));
+  endtask
+
+  task automatic test_core_reset();
+    frame_t first;
+    frame_t second;
+    watchdog_ns = 0.8e6 * (period_ns / 7.272);
+    set_stimulus(STIM_SOURCES);
+    first = make_frame(64, 3'b111, 9, 6, 'h2400);
+    second = make_frame(64, 3'b111, 11, 4, 'h1c00);
+
+    // Reset after an odd number of loads
+    configure(first);
+    run_blocks('{first, first}, SLOT);
+    feed(20, SLOT);
+    core_reset(3 * SLOT + 5);
+    run_blocks('{first, first}, SLOT);
+    drain();
+    read_status(first);
+
+    // Reset after an even number of loads
+    configure(second);
+    run_blocks('{second}, SLOT);
+    feed(33, SLOT);
+    if (loads_since_ring_reset % 2 != 0)
+      fail("bench schedule: the second core reset does not follow an even number of loads");
+    core_reset(2 * SLOT + 7);
+    run_blocks('{second, second}, SLOT);
+    end_checks();
+  endtask
+
+  task automatic test_ring_reset();
+    frame_t first;
+    frame_t second;
+    logic [63:0] shifted;
+    logic [63:0] expected;
+    bit known;
+    watchdog_ns = 0.8e6 * (period_ns / 7.272);
+    set_stimulus(STIM_SOURCES);
+    first = make_frame(64, 3'b111, 9, 6, 'h2400);
+    second = make_frame(64, 3'b111, 11, 4, 'h1c00);
+
+    // Reset the ring after an odd number of loads, the core keeps its settings
+    configure(first);
+    feed(10, SLOT);
+    fork
+      ring_reset(1'b0);
+    join_none
+    feed(block_length(first) - 10, SLOT);
+    run_blocks('{first, first}, SLOT);
+
+    // Reset the core, which then takes the ring's reset settings
+    feed(12, SLOT);
+    core_reset(SLOT + 3);
+    run_blocks('{FRAME_RESET}, SLOT);
+
+    // Reset the ring after an even number of loads
+    read_status(second);
+    run_blocks('{second}, SLOT);
+    if (loads_since_ring_reset % 2 != 0)
+      fail("bench schedule: the second ring reset does not follow an even number of loads");
+    feed(2, SLOT);
+    fork
+      begin
+        ring_busy = 1'b1;
+        ring_reset(1'b1);
+        repeat (STATUS_WAIT) @(negedge ring_clk);
+
+        // The first shift returns the status copy of the ring reset
+        expected = shift_expect;
+        known = shift_expect_known;
+        ring_frame(second, 1'b1, 1'b0, shifted);
+        check_shifted(shifted, expected, known, "status copy after the ring reset");
+        repeat (2) @(negedge ring_clk);
+        expected = shift_expect;
+        known = shift_expect_known;
+        ring_frame(second, 1'b0, 1'b0, shifted);
+        check_shifted(shifted, expected, known, "status snapshot of the first-cycle load");
+        ring_busy = 1'b0;
+      end
+    join_none
+    feed(block_length(second) - 2, SLOT);
+    wait (!ring_busy);
+    run_blocks('{second, second}, SLOT);
+    drain();
+    $display("status not read after the first-cycle load, whose frame is not specified");
+  endtask
+
+  task automatic test_overrun();
+    frame_t frame;
+    frame_t cleared;
+    longint start;
+    watchdog_ns = 0.6e6 * (period_ns / 7.272);
+    set_stimulus(STIM_RANDOM);
+    frame = make_frame(64, 3'b111, 9, 5, 'h2000);
+    configure(frame);
+
+    // Three blocks back to back, the third finds both banks held
+    start = cycle;
+    feed(2 * 64, 1);
+    overrun_next = 1'b1;
+    feed(64, 1);
+    while (cycle < start + 52 * 64)
+      @(negedge clk);
+    run_blocks('{frame, frame, frame}, SLOT);
+    drain();
+
+    // Read with clear_status, then read the cleared status
+    cleared = frame;
+    cleared.clear_status = 1'b1;
+    read_status(cleared);
+    end_checks();
+    if (blocks_finished != 5)
+      fail($sformatf("%0d of 5 blocks finished", blocks_finished));
+  endtask
+
+  task automatic test_saturation();
+    frame_t frames[$];
+    sat_point_t point;
+    watchdog_ns = 0.6e6 * (period_ns / 7.272);
+    set_stimulus(STIM_FULL_SCALE);
+    frames = '{make_frame(64, 3'b111, 0, 0, 'hffff), make_frame(64, 3'b111, 0, 0, 'hffff),
+               make_frame(64, 3'b111, 0, 0, 'h0000), make_frame(64, 3'b111, 1, 15, 'h8000),
+               make_frame(64, 3'b111, 0, 1, 'h0001)};
+    configure(frames[0]);
+    run_blocks(frames, SLOT);
+    end_checks();
+    for (int index = 0; index < SAT_POINTS; index++) begin
+      point = sat_point_t'(index);
+      $display("saturation point %s reached %0d times", point.name(), model.sat_count[point]);
+      if (model.sat_count[point] == 0)
+        fail($sformatf("the stimulus never reaches saturation point %s", point.name()));
+    end
+  endtask
+
+  initial begin
+    int seed;
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) | 32'd1;
+    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "short": test_short();
+      "length": test_length();
+      "enable": test_enable();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "overrun": test_overrun();
+      "saturation": test_saturation();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
