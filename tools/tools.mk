@@ -65,3 +65,17 @@ tools-check:
 	  command -v $$program > /dev/null || { echo "FAIL: $$program is not installed"; exit 1; }; \
 	  echo "found $$program"; \
 	done
+
+# Simulation: $(call run_simulation,folder,bench top,sources,plusargs)
+# Four states, with the kit's cell and SRAM models and no specify blocks, so
+# the same line runs the RTL and a netlist. It is one shell command that
+# keeps the log in the folder and ends with the simulator's status, which is
+# 1 after an $error, so a recipe can test it.
+SIMULATION_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+run_simulation = ( mkdir -p $(1) && echo "simulating $(2) in $(1)" && \
+  { $(SIMULATOR) sim --top $(2) --seed 1 --threads $(THREADS) -nospecify +define+FUNCTIONAL \
+    $(SIMULATION_MODELS) $(3) $(4) 2>&1; echo $$? > $(1)/simulation.status; } | tee $(1)/simulation.log && \
+  test "$$(cat $(1)/simulation.status)" = 0 )
