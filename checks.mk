@@ -1,7 +1,7 @@
 # Scan, reset and supply checks beyond sign-off
 
 CHECK_DIR := build/checks
-.PHONY: check-scan check-scan-bad
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
 
 # Netlist under check
 # The routed netlist is taken once it exists, the placed one before that.
@@ -27,3 +27,25 @@ check-scan-bad: $(CHECK_NETLIST) $(FLOW_DIR)/5_scan_stitch.odb
 	@grep -h "^chain [0-9]*:" $(SCAN_BAD_DIR)/run.log | head -3
 	@grep -h "FAIL .* chains lost" $(SCAN_BAD_DIR)/run.log || { echo "FAIL the run with a cut chain ended before its verdict"; exit 1; }
 	@echo "PASS the scan check failed the cut chain, as expected"
+
+# Unknown control outputs after reset, in the RTL and the netlist
+check-reset-x: $(CHECK_NETLIST)
+	@echo "checking the RTL"
+	@$(call run_simulation,$(CHECK_DIR)/reset/rtl,reset_x_tb,$(RTL_SOURCES) tb/reset/reset_x_tb.sv,)
+	@echo "checking $(CHECK_NETLIST)"
+	@$(call run_simulation,$(CHECK_DIR)/reset/netlist,reset_x_tb,$(CHECK_NETLIST) tb/reset/reset_x_tb.sv,)
+
+# Take the reset off an output register in a copy of the RTL, which must fail
+RESET_BAD_DIR = $(CHECK_DIR)/reset-bad
+check-reset-x-bad:
+	@rm -rf $(RESET_BAD_DIR)
+	@mkdir -p $(RESET_BAD_DIR)
+	@cp -r rtl $(RESET_BAD_DIR)/
+	@patch -p1 -d $(RESET_BAD_DIR) < tests/cases/res_valid_no_reset.patch
+	@if $(call run_simulation,$(RESET_BAD_DIR),reset_x_tb,$(RTL_SOURCES:rtl/%=$(RESET_BAD_DIR)/rtl/%) tb/reset/reset_x_tb.sv,) \
+	    > $(RESET_BAD_DIR)/run.log 2>&1; then \
+	  echo "FAIL the reset check passed an output register without reset"; exit 1; \
+	fi
+	@grep -h "is unknown at" $(RESET_BAD_DIR)/run.log | head -3
+	@grep -h "FAIL .* unknown after reset" $(RESET_BAD_DIR)/run.log || { echo "FAIL the run of the patched RTL ended before its verdict"; exit 1; }
+	@echo "PASS the reset check failed the patched RTL, as expected"
