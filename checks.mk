@@ -1,7 +1,7 @@
 # Scan, reset and supply checks beyond sign-off
 
 CHECK_DIR := build/checks
-.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-em check-em-bad
 
 # Netlist under check
 # The routed netlist is taken once it exists, the placed one before that.
@@ -49,3 +49,32 @@ check-reset-x-bad:
 	@grep -h "is unknown at" $(RESET_BAD_DIR)/run.log | head -3
 	@grep -h "FAIL .* unknown after reset" $(RESET_BAD_DIR)/run.log || { echo "FAIL the run of the patched RTL ended before its verdict"; exit 1; }
 	@echo "PASS the reset check failed the patched RTL, as expected"
+
+# Current density and IR drop of the sign-off run at 1.25 times peak
+# OpenROAD runs the script because it finds tcllib's json package, which the
+# router's Tcl does not.
+EM_SIGNOFF_DIR ?= build/signoff/cma_top
+EM_DEF ?= $(FLOW_DIR)/final.def
+EM_DIR = $(CHECK_DIR)/em
+CHECK_EM = openroad -threads $(THREADS) -no_splash -exit scripts/check_em.tcl
+check-em:
+	@mkdir -p $(EM_DIR)
+	@rm -f $(EM_DIR)/report.txt $(EM_DIR)/status
+	@echo "checking $(EM_SIGNOFF_DIR)/ir on $(EM_DEF)"
+	@{ EM_DEF=$(EM_DEF) EM_CURRENTS=$(EM_SIGNOFF_DIR)/ir EM_REPORT_JSON=$(EM_SIGNOFF_DIR)/report.json \
+	   EM_REPORT=$(EM_DIR)/report.txt $(CHECK_EM) 2>&1; echo $$? > $(EM_DIR)/status; } | tee $(EM_DIR)/check_em.log | grep -v "^\[INFO"
+	@test "$$(cat $(EM_DIR)/status)" = 0 && grep -q "^PASS$$" $(EM_DIR)/report.txt || { echo "FAIL the current density check did not pass"; exit 1; }
+
+# A small grid with one overloaded rail segment, which must fail
+EM_BAD_DIR = $(CHECK_DIR)/em-bad
+EM_CASE = tests/cases/em_overload
+check-em-bad:
+	@mkdir -p $(EM_BAD_DIR)
+	@rm -f $(EM_BAD_DIR)/report.txt
+	@if EM_DEF=$(EM_CASE)/grid.def EM_CURRENTS=$(EM_CASE) EM_REPORT_JSON=$(EM_CASE)/report.json \
+	    EM_REPORT=$(EM_BAD_DIR)/report.txt $(CHECK_EM) > $(EM_BAD_DIR)/check_em.log 2>&1; then \
+	  echo "FAIL the current density check passed an overloaded rail"; exit 1; \
+	fi
+	@grep -h "^FAIL " $(EM_BAD_DIR)/report.txt
+	@grep -q "^FAIL VDD Metal1 at" $(EM_BAD_DIR)/check_em.log || { echo "FAIL the overloaded rail was not the fault found"; exit 1; }
+	@echo "PASS the current density check failed the overloaded rail, as expected"
