@@ -58,7 +58,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=length",
+      "+test=enable",
+      "+test=config",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=overrun",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

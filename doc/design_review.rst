@@ -25,7 +25,7 @@ specification was first written.
      - High
      - Adapt slot 30 and apply slot 16 cycles (A + B = 46). PE 0 owns c_0 and
        c_3.
-     - ``workload`` (N = 256) and ``len64`` (N = 64), each over at least 8
+     - ``workload`` (N = 256) and ``short`` (N = 64), each over at least 8
        blocks, with ``cycles_per_sample`` at most 48 and
        ``latency_margin_cycles`` at least 0
    * - 2
@@ -37,7 +37,7 @@ specification was first written.
      - A shorter length is a restart. Input is discarded and counted until all
        stages are idle, then whole blocks start at the new length. A longer
        length applies from the next block.
-     - ``len_change`` (256, 64, 256), checking the discard count, the restart
+     - ``length`` (256, 64, 256), checking the discard count, the restart
        flag and the latency of every processed block
    * - 3
      - Stage 2 disabled in mid-traffic. Gating the whole stage stops its bank
@@ -46,7 +46,7 @@ specification was first written.
      - High
      - A disabled stage keeps bank control, SRAMs and write path clocked and
        forwards blocks unchanged. The enable travels in the block's tag.
-     - ``stage_enable``, disabling and re-enabling each stage in mid-traffic
+     - ``enable``, disabling and re-enabling each stage in mid-traffic
    * - 4
      - Ring reset alone after an odd number of loads. A toggle-based transfer
        returns to 0, the core sees an edge and loads the defaults. After a
@@ -89,7 +89,7 @@ specification was first written.
      - The producer writes one copy of its output register per PE, with no
        extra stage, and the multiplier is a single register stage.
      - Synthesis timing of the multiplier path, and the assertion in
-       ``stage_seq`` that each update lands before the next filter starts
+       ``pe`` that each update lands before the next filter starts
    * - 9
      - P = 2. The adapt loop needs 36 cycles against an adapt slot of 32.
      - Medium
@@ -102,7 +102,7 @@ specification was first written.
      - Settings, the enable among them, travel with each block. Re-enable keeps
        both banks, and the stage starts the next enabled block from the
        initial weights.
-     - ``stage_enable``, which counts every block at ``res_data``
+     - ``enable``, which counts every block at ``res_data``
    * - R2
      - The block at which new steps, modulus and enables take effect was not
        defined. Each stage could change at its own block boundary, so that
@@ -110,7 +110,7 @@ specification was first written.
      - Medium
      - The pending settings are copied into the block's tag at its first
        accepted sample, and each stage uses the tag of the block it processes.
-     - ``ring_load``, a load in mid-block, compared bit for bit with the model
+     - ``config``, a load in mid-block, compared bit for bit with the model
    * - R3
      - A ring reset during a transfer. The core's synchronizer has already seen
        the request, and the held words clear while they are captured, so the

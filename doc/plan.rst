@@ -305,7 +305,7 @@ is a single register stage, so L = 1.
 
 The apply pass is software-pipelined, so the canceller of sample n overlaps
 the filter of sample n+1. The canceller recurrence (replica, subtract, update,
-add) closes within 16 cycles. An assertion in ``stage_seq`` fails if a weight
+add) closes within 16 cycles. An assertion in ``pe`` fails if a weight
 update of sample n is still pending when the filter of sample n+1 starts.
 
 Memories and banks
