@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that reached a stage. Setup figures are at the slow corner
+(1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before the clock
+tree the clocks are ideal. Area is the standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-01
+     - 14792ab
+     - Synthesis
+     - -0.95 (estimate)
+     - -461 (estimate)
+     -
+     -
+     -
+     - 910,006
+     - ``synth-01.rst``
+   * - place-01
+     - 14792ab
+     - Detailed placement
+     - 0.00 (+0.38 worst)
+     - 0.00
+     - -0.55
+     - not routed
+     - not routed
+     - 1,032,308 with scan
+     - ``place-01.rst``
