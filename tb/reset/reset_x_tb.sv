@@ -50,7 +50,7 @@ module reset_x_tb;
     .scan_out   (scan_out)
   );
 
-  // Core clock at 137.5 MHz and ring clock at 20 MHz, started after reset
+  // Core clock at 137.5 MHz and ring clock at 20 MHz, held low until started
   always #3.636ns clk = clocks_on ? ~clk : 1'b0;
   always #25ns ring_clk = clocks_on ? ~ring_clk : 1'b0;
 
@@ -83,6 +83,8 @@ module reset_x_tb;
     $timeformat(-9, 1, " ns", 0);
 
     // Assert both resets with the clocks stopped
+    // Sample before any clock edge, so that a register without reset shows
+    // as unknown instead of loading a known value from its reset logic.
     $display("asserting both resets");
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
