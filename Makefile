@@ -2,6 +2,7 @@
 
 .DEFAULT_GOAL := place
 include flow.mk
+include checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml
@@ -18,7 +19,8 @@ signoff-early: $(FLOW_DIR)/5_scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_scan_stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Everything CI checks on a clean checkout
-ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan check-floorplan-bad
+ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan check-floorplan-bad \
+    check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad
 	@echo "CI PASS"
 
 # Whole sign-off of the routed design
