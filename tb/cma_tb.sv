@@ -6,6 +6,7 @@ module cma_tb;
   import cma_model_pkg::*;
 
   localparam int SLOT = 48;
+  localparam int APPLY_SLOT = 16;
   localparam int LATENCY_EXTRA = 64;
   localparam int STATUS_WAIT = 10;
   localparam int TRANSFER_RING_CYCLES = 8;
@@ -534,10 +535,24 @@ module cma_tb;
   endtask
 
   // Output monitor, a quarter period after each rising edge
+  int port_block[STAGES + 1] = '{-1, -1, -1, -1};
+  int port_index[STAGES + 1] = '{-1, -1, -1, -1};
+  longint port_cycle[STAGES + 1] = '{0, 0, 0, 0};
   logic [23:0] cap_last[STAGES];
   logic [95:0] res_last = '0;
   int reset_low_samples = 0;
   realtime first_cap3_time = 0.0;
+
+  // Hold consecutive samples of a block exactly one apply slot apart
+  function automatic void check_spacing(int port, expect_t item, string name);
+    if (item.block == port_block[port] && item.index == port_index[port] + 1 &&
+        cycle - port_cycle[port] != APPLY_SLOT)
+      fail($sformatf("%s: block %0d sample %0d came %0d cycles after the one before, not %0d",
+                     name, item.block, item.index, cycle - port_cycle[port], APPLY_SLOT));
+    port_block[port] = item.block;
+    port_index[port] = item.index;
+    port_cycle[port] = cycle;
+  endfunction
 
   function automatic void check_zero_outputs();
     if (cap1_valid !== 1'b0 || cap2_valid !== 1'b0 || cap3_valid !== 1'b0 ||
@@ -566,6 +581,7 @@ module cma_tb;
       return;
     end
     item = pop_capture(s);
+    check_spacing(s, item, $sformatf("cap%0d_valid", s + 1));
     if (data !== item.word[23:0])
       fail($sformatf("stage %0d capture, block %0d sample %0d: got I %0d Q %0d, expected I %0d Q %0d",
                      s + 1, item.block, item.index, signed'(data[23:12]), signed'(data[11:0]),
@@ -618,6 +634,7 @@ module cma_tb;
       return;
     end
     item = pop_residual();
+    check_spacing(STAGES, item, "res_valid");
     if (res_data !== item.word) begin
       detail = "";
       for (int b = 0; b < BRANCHES; b++)
@@ -705,8 +722,13 @@ module cma_tb;
     loads_since_ring_reset++;
   endfunction
 
+  // Shift a frame in, bit 0 first, and check the frame that comes out
   task automatic ring_frame(logic [63:0] frame_in, bit load, bit shift_with_load,
                             output logic [63:0] frame_out);
+    logic [63:0] expected;
+    bit known;
+    expected = shift_expect;
+    known = shift_expect_known;
     for (int i = 0; i < 64; i++) begin
       @(negedge ring_clk);
       frame_out[i] = ring_out;
@@ -716,6 +738,11 @@ module cma_tb;
     @(negedge ring_clk);
     ring_in = 1'b0;
     ring_shift = 1'b0;
+    if (known && frame_out !== expected)
+      fail($sformatf("ring_out gave %h (overrun %b, restart %b, dropped %0d), expected %h", frame_out,
+                     frame_out[2:0], frame_out[3], frame_out[19:4], expected));
+    shift_expect = frame_in;
+    shift_expect_known = 1'b1;
     if (load) begin
       ring_load = 1'b1;
       ring_shift = shift_with_load;
@@ -724,16 +751,6 @@ module cma_tb;
       ring_load = 1'b0;
       ring_shift = 1'b0;
     end
-  endtask
-
-  task automatic check_shifted(logic [63:0] got, logic [63:0] expected, bit known, string what);
-    if (!known) begin
-      $display("ring: %s not compared, the status copy is not known", what);
-      return;
-    end
-    $display("ring: %s is %h", what, got);
-    if (got !== expected)
-      fail($sformatf("ring: %s is %h, expected %h", what, got, expected));
   endtask
 
   task automatic ring_write(frame_t frame, bit shift_with_load = 1'b0);
@@ -748,26 +765,17 @@ module cma_tb;
   // Read the status: load, wait, load again, shift it out
   task automatic read_status(frame_t frame);
     logic [63:0] shifted;
-    logic [63:0] expected;
-    bit known;
     ring_busy = 1'b1;
     ring_frame(frame, 1'b1, 1'b0, shifted);
     repeat (STATUS_WAIT) @(negedge ring_clk);
     ring_frame(frame, 1'b1, 1'b0, shifted);
-    expected = shift_expect;
-    known = shift_expect_known && status_known;
     repeat (2) @(negedge ring_clk);
+    if (!shift_expect_known)
+      $display("status not compared, the expected status is not known");
     ring_frame(frame, 1'b0, 1'b0, shifted);
     ring_busy = 1'b0;
     $display("[%0d] status: overrun %b, restart %b, dropped %0d", cycle, shifted[2:0],
              shifted[3], shifted[19:4]);
-    if (!known) begin
-      $display("status not compared, the expected status is not known");
-      return;
-    end
-    if (shifted !== expected)
-      fail($sformatf("status frame %h, expected overrun %b, restart %b, dropped %0d", shifted,
-                     expected[2:0], expected[3], expected[19:4]));
   endtask
 
   // Resets
@@ -1044,6 +1052,7 @@ module cma_tb;
         ring_load = 1'b1;
         @(negedge ring_clk);
         ring_load = 1'b0;
+        shift_expect_known = 1'b0;
         ring_config = zero_frame;
         pending_before = pending;
         pending = zero_frame;
@@ -1094,8 +1103,6 @@ module cma_tb;
     frame_t first;
     frame_t second;
     logic [63:0] shifted;
-    logic [63:0] expected;
-    bit known;
     watchdog_ns = 0.8e6 * (period_ns / 7.272);
     set_stimulus(STIM_SOURCES);
     first = make_frame(64, 3'b111, 9, 6, 'h2400);
@@ -1127,16 +1134,12 @@ module cma_tb;
         ring_reset(1'b1);
         repeat (STATUS_WAIT) @(negedge ring_clk);
 
-        // The first shift returns the status copy of the ring reset
-        expected = shift_expect;
-        known = shift_expect_known;
+        // Shift out the status copy of the ring reset, then the snapshot of the first load
         ring_frame(second, 1'b1, 1'b0, shifted);
-        check_shifted(shifted, expected, known, "status copy after the ring reset");
+        $display("[%0d] ring: status copy after the ring reset %h", cycle, shifted);
         repeat (2) @(negedge ring_clk);
-        expected = shift_expect;
-        known = shift_expect_known;
         ring_frame(second, 1'b0, 1'b0, shifted);
-        check_shifted(shifted, expected, known, "status snapshot of the first-cycle load");
+        $display("[%0d] ring: status snapshot of the first-cycle load %h", cycle, shifted);
         ring_busy = 1'b0;
       end
     join_none
@@ -1194,6 +1197,41 @@ module cma_tb;
     end
   endtask
 
+  task automatic test_random();
+    frame_t frames[$];
+    frame_t frame;
+    int lengths[8];
+    int swap;
+    watchdog_ns = 1.6e6 * (period_ns / 7.272);
+    set_stimulus(STIM_SOURCES);
+
+    // Draw rising lengths from below the minimum up to 256, with one shorter block
+    foreach (lengths[i])
+      lengths[i] = int'(random_word() % 256);
+    lengths.sort();
+    swap = lengths[5];
+    lengths[5] = lengths[1];
+    lengths[1] = swap;
+
+    // Draw the other settings per block
+    for (int i = 0; i < 8; i++) begin
+      frame = FRAME_RESET;
+      frame.len_m1 = 8'(lengths[i]);
+      frame.enable = (random_word() % 2 == 0) ? 3'b111 : 3'(random_word() % 8);
+      for (int s = 0; s < STAGES; s++) begin
+        frame.mu_w[s] = 4'(6 + random_word() % 9);
+        frame.mu_c[s] = 4'(2 + random_word() % 9);
+      end
+      frame.modulus = 16'('h1000 + random_word() % 'h3000);
+      frames.push_back(frame);
+    end
+    configure(frames[0]);
+    run_blocks(frames, SLOT);
+    end_checks();
+    if (blocks_finished != frames.size())
+      fail($sformatf("%0d of %0d blocks finished", blocks_finished, frames.size()));
+  endtask
+
   initial begin
     int seed;
     model = new();
@@ -1212,6 +1250,7 @@ module cma_tb;
       "ring_reset": test_ring_reset();
       "overrun": test_overrun();
       "saturation": test_saturation();
+      "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
