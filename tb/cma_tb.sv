@@ -314,7 +314,8 @@ module cma_tb;
     int index;
   } expect_t;
 
-  // Expected outputs in circular buffers, one per port
+  // Keep the expected outputs in circular buffers, one per port. An array of
+  // queues lost its entries in one simulator.
   localparam int DEPTH = 4096;
 
   cma_model model;
