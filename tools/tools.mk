@@ -79,3 +79,6 @@ run_simulation = ( mkdir -p $(1) && echo "simulating $(2) in $(1)" && \
   { $(SIMULATOR) sim --top $(2) --seed 1 --threads $(THREADS) -nospecify +define+FUNCTIONAL \
     $(SIMULATION_MODELS) $(3) $(4) 2>&1; echo $$? > $(1)/simulation.status; } | tee $(1)/simulation.log && \
   test "$$(cat $(1)/simulation.status)" = 0 )
+
+# Router settings that the layout stages source after reading a stage
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
