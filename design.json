@@ -66,7 +66,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=overrun",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -175,7 +175,8 @@ The ring is a 64-bit shift register on ``ring_clk``. At each rising edge of
        register, the shift register takes the status frame, and a transfer to
        the core is started
 
-``ring_out`` is bit 0 of the shift register. To write a frame, shift 64 bits
+``ring_out`` is bit 0 of the shift register, which resets to all zeros. To
+write a frame, shift 64 bits
 in with bit 0 first, then pulse ``ring_load``. The 64 bits shifted out while
 writing the next frame are the status frame captured at the last load, bit 0
 first.
