@@ -11,19 +11,23 @@ SYN_NETLIST := $(SYN_DIR)/$(SYN_TOP).synth.v
 FLOW_DIR := build/flow
 FLOW_SCRIPTS := flow/setup.tcl flow/pin_file.tcl flow/scan_trace.tcl tools/tools.mk
 FLOW_CONSTRAINTS := constraints/cma_top.func.sdc constraints/cma_top.ports.sdc
+ROUTE_SCRIPTS := flow/corners.tcl $(LAYOUT_HOOKS)
 export FLOW_DIR
 export FLOW_SDC := constraints/cma_top.func.sdc
 export FLOW_NETLIST := $(SYN_NETLIST)
 export FLOW_PINS := flow/cma_top.pins
 
-STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
+          7_clock_tree 8_global_route 9_detail_route
 
-.PHONY: synth synth-units floorplan place flow-ci check-floorplan check-floorplan-bad check-ci-bad \
+.PHONY: synth synth-units floorplan place route gds check-clock-trunk check-clock-trunk-bad flow-ci check-floorplan check-floorplan-bad check-ci-bad \
         equivalence-synth equivalence-place layout-picture FORCE
 
 synth: $(SYN_NETLIST)
 floorplan: $(FLOW_DIR)/2_power_grid.odb
 place: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/6_detail_place.timing.rpt
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # Content stamps
 # A stamp holds the sums of a step's inputs and is rewritten only when they
@@ -53,7 +57,13 @@ previous_3_scan_swap := $(FLOW_DIR)/2_power_grid.odb
 previous_4_global_place := $(FLOW_DIR)/3_scan_swap.odb
 previous_5_scan_stitch := $(FLOW_DIR)/4_global_place.odb
 previous_6_detail_place := $(FLOW_DIR)/5_scan_stitch.odb
+previous_7_clock_tree := $(FLOW_DIR)/6_detail_place.odb
+previous_8_global_route := $(FLOW_DIR)/7_clock_tree.odb
+previous_9_detail_route := $(FLOW_DIR)/8_global_route.odb
 extra_1_floorplan := $(FLOW_PINS)
+extra_7_clock_tree := $(ROUTE_SCRIPTS)
+extra_8_global_route := $(ROUTE_SCRIPTS)
+extra_9_detail_route := $(ROUTE_SCRIPTS)
 
 $(FLOW_DIR)/%.inputs: FORCE | $$(previous_$$*)
 	$(call content_stamp,$(previous_$*) $(extra_$*) flow/$*.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS))
@@ -62,6 +72,34 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
 
 .PRECIOUS: $(FLOW_DIR)/%.inputs $(FLOW_DIR)/%.odb
+
+# Fill and the final database, DEF and netlist
+$(FLOW_DIR)/final.inputs: FORCE | $(FLOW_DIR)/9_detail_route.odb
+	$(call content_stamp,$(FLOW_DIR)/9_detail_route.odb flow/10_final.tcl $(ROUTE_SCRIPTS) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS))
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
+	@echo "running 10_final"
+	@$(call run_layout,flow/10_final.tcl,$(FLOW_DIR)/10_final.log)
+	@grep -E "^(tns|wns|worst slack)" $(FLOW_DIR)/10_final.log
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+
+# GDS from the kit's cell and SRAM layouts
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/11_gds.py
+	@echo "merging $@"
+	@klayout -b -r flow/11_gds.py > $(FLOW_DIR)/11_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/11_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/11_gds.log
+
+# Clock trunk rule on the routed database
+check-clock-trunk: $(FLOW_DIR)/final.odb
+	@CHECK_DB=$(FLOW_DIR)/final.odb $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_clock_trunk.tcl \
+	  > $(FLOW_DIR)/check_clock_trunk.log 2>&1; status=$$?; grep -v "^\[\|^read\|^generated" $(FLOW_DIR)/check_clock_trunk.log; exit $$status
+
+# The same check on a copy whose trunk lost its rule in two places
+check-clock-trunk-bad: $(FLOW_DIR)/final.odb
+	@$(call run_layout,tests/cases/break_clock_trunk.tcl,$(FLOW_DIR)/break_clock_trunk.log)
+	@if CHECK_DB=$(FLOW_DIR)/clock_trunk_bad.odb $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_clock_trunk.tcl \
+	    > $(FLOW_DIR)/check_clock_trunk_bad.log 2>&1; then \
+	  echo "the check passed a trunk without its rule"; exit 1; \
+	else grep -h "^FAIL" $(FLOW_DIR)/check_clock_trunk_bad.log; echo "the check failed the broken trunk, as expected"; fi
 
 # Placed timing at the slow corner
 $(FLOW_DIR)/6_detail_place.timing.rpt: $(FLOW_DIR)/6_detail_place.odb flow/report_timing.tcl

@@ -1,0 +1,47 @@
+# Global route, repair on routed wires and antenna repair
+
+source flow/setup.tcl
+source flow/corners.tcl
+read_stage_corners 7_clock_tree 1
+source $::env(LAYOUT_HOOKS)
+set block [ord::get_db_block]
+
+# Route on the cells' tracks with a tenth of each layer held back
+# The stage logic on both sides of the back-to-back macro rows sends its
+# nets round the rows' west ends, and with 0.3 held back the route there
+# ended with 4,900 tracks of overflow; 0.1 leaves no gcell edge over capacity.
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.1
+global_route -congestion_report_file $flow_dir/8_global_route.congestion.rpt -verbose
+
+# Time the routed wires
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the routed wires and route the changes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.03
+repair_design
+repair_timing -hold -hold_margin 0.2
+detailed_placement
+global_route -end_incremental
+
+# Repair antennas with diodes
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_antennas
+
+# Report timing on the routed wires
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+
+write_stage 8_global_route
