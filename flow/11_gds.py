@@ -32,10 +32,12 @@ layout.read(os.path.join(flow_dir, "final.def"), options)
 top = layout.top_cell()
 print("read %s, top cell %s" % (os.path.join(flow_dir, "final.def"), top.name))
 
-# Fail on a cell that has no layout
-empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty()]
+# Fail on a cell of the DEF that has no layout
+# Only the top cell's own children count, since the SRAM layout holds a few
+# empty cells of its own.
+empty = [layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()]
 if empty:
-    raise SystemExit("cells without layout: %s" % ", ".join(sorted(empty)[:20]))
+    raise RuntimeError("cells without layout: %s" % ", ".join(sorted(empty)[:20]))
 
 layout.write(os.path.join(flow_dir, "final.gds"))
 print("wrote %s" % os.path.join(flow_dir, "final.gds"))
