@@ -67,9 +67,9 @@ proc wire_shapes {net} {
     return $shapes
 }
 
-# Pin boxes of a net, grown by two microns for the access to each pin
+# Pin boxes of a net, grown by five microns for the access to each pin
 proc pin_boxes {net} {
-    set margin [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set margin [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
     set boxes {}
     foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
@@ -119,8 +119,10 @@ foreach clock {clk ring_clk} {
         }
 
         # Routed wires on Metal3 and above at the rule's width
-        # Within two microns of a pin the router may narrow the wire and drop to
-        # Metal1 or Metal2 to reach it.
+        # Within five microns of a pin the router may narrow the wire and drop
+        # to Metal1 or Metal2 to reach it. The pins are on Metal1, and a jog on
+        # Metal2 to the nearest Metal3 track that keeps the double spacing ran
+        # up to 4.8 um.
         set shapes [wire_shapes $net]
         if {![llength $shapes]} { fail "$name is not routed"; continue }
         set pins [pin_boxes $net]
