@@ -186,7 +186,7 @@ foreach iterm $macro_clocks {
         if {$distance < $best_distance} { set best $net; set best_distance $distance }
     }
     if {$best eq ""} { error "no level of the stage $stage tree suits [$macro getName]" }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clk_macro_[$macro getId]]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clk_macro_buffer_[$macro getId]]
     set offset [expr {[$macro getOrient] eq "R0" ? -[dbu 8.0] : [dbu 8.0]}]
     $buffer setLocation $pin_x [expr {$pin_y + $offset}]
     $buffer setPlacementStatus PLACED
