@@ -458,28 +458,33 @@ the captured and residual buses down to the south edge, the clock trunk and the
 ring logic. A band about 100 um high along the south edge holds the port
 registers beside their pins.
 
-.. list-table:: Sizes at the plan's estimate
+.. list-table:: Sizes from the synthesized netlist (run place-01)
    :header-rows: 1
 
    * - Region
-     - Approximate size (um)
+     - Size (um)
+   * - Die
+     - 2,322.72 x 1,659.42
    * - Core
-     - 2,050 x 1,460
+     - 2,302.56 x 1,572.48, from (10.08, 11.34)
    * - Macro row, two macros
-     - 1,203 x 118.8
-   * - Stage band
-     - 2,050 x 454
-   * - Stage logic, strip plus west part
-     - 1,203 x 217 plus 630 x 454
-   * - West channel
-     - 200 x 1,360
+     - 1,193 x 118.8
    * - South I/O band
-     - 2,050 x 100
+     - 2,302.56 x 98.28
+   * - Stage band, each
+     - 2,302.56 x 491.4
+   * - West channel
+     - 200 x 1,474.2
+   * - North supply margin, outside the core
+     - 2,322.72 x 75.6
 
-The core follows from (710,000 + 12 x 70,850) / 0.52 = 3.0 mm2 at 1.4:1. Each
-stage's logic region holds about 225,000 um2 of cells in 547,000 um2, about 41%
-before the clock tree and repair. The floorplan check holds each stage region
-to 65% at placement.
+The scan-inserted cells take 1,032,308 um2 and the macros 850,199 um2, so the
+core area is (1,032,308 + 850,199) / 0.52 = 3.62 mm2, which at 1.4:1 gives the
+outline above. The die adds 10.08 um at the west and east edges and 11.34 um
+at the south for the pins, and 75.6 um at the north for the wide supply
+straps that spread the tap current. Each stage band then holds about 340,000
+um2 of cells, 45% to 50% of its free area at placement. The floorplan check
+holds each stage region to 65% at placement.
 
 Pins. The 269 south pins are on Metal4 and the west pins on Metal3. From west
 to east the south edge carries ``in_strobe``, ``in_sample[95]`` to
@@ -552,24 +557,26 @@ Power activity is recorded only over whole block periods in which all three
 stages are processing, because a window that includes the pipeline's fill and
 drain understates the current.
 
-Size estimate
--------------
+Size
+----
 
-.. list-table::
+.. list-table:: Measured at the first synthesis (run synth-01)
    :header-rows: 1
 
    * - Unit
      - Cells
    * - Multipliers, 18
-     - 16,000
-   * - Flip-flops
-     - 7,000
-   * - Operand select, accumulators, update adders, control
-     - 8,000
-   * - Total after synthesis
-     - 31,000
-   * - Clock tree, repair and hold buffers
-     - about 5,000
+     - 19,792
+   * - PEs besides their multipliers, 9
+     - 23,913
+   * - Combiners, bank control, tap lines, sequencers, 3 each
+     - 14,251
+   * - Ring, configuration crossing, framing, port registers
+     - 2,722
+   * - Total after synthesis, 8,405 registers
+     - 60,678
 
-The cell area estimate is about 710,000 um2, of which the scan flip-flops take
-445,000. The first synthesis gives the measured count, recorded in ``runs/``.
+The plan estimated 31,000 cells. Its figure for the multipliers holds, but
+operand selection, accumulators, rounding and saturation of the update paths,
+and the per-PE copies of the broadcast values take three times the 8,000
+cells that it gave them. The specification's planned size is 64,000 cells.
