@@ -979,10 +979,15 @@ module cma_tb;
       frames.push_back(pending);
     run_blocks(frames, SLOT);
     end_checks();
-    if (blocks_finished != 10)
+    if (blocks_finished != 10) begin
       fail($sformatf("%0d of 10 blocks finished", blocks_finished));
-    else
+    end else begin
       report_throughput(1, 9, 1'b0);
+      if (latency_checked == 0)
+        fail("no block of the short run was held to the latency target");
+      else
+        $display("FIGURE latency_margin_n64_cycles %0d", latency_margin_min);
+    end
   endtask
 
   task automatic test_length();
