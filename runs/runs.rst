@@ -38,3 +38,23 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - not routed
      - 1,032,308 with scan
      - ``place-01.rst``
+   * - route-01
+     - 30a7062
+     - Detailed route, fill
+     - +0.79 (nominal RC)
+     - 0
+     - -0.151
+     - 786
+     - 0
+     - about 1,142,500
+     - ``route-01.rst``
+   * - route-02
+     - befdc23
+     - GDS, sign-off cut short
+     - +0.89 (nominal RC); -0.589 at sign-off
+     - 0; -55.5 at sign-off
+     - -0.151; met at sign-off
+     - 464
+     - 0 (router)
+     - about 1,172,300
+     - ``route-02.rst``
