@@ -1,7 +1,7 @@
 route-02: second routing and the first sign-off attempt
 =======================================================
 
-Run 2 took the fixes of route-01 (commit befdc23 for the flow): each SRAM clock
+Run 2 took the fixes of route-01 (the flow of commit efe5965): each SRAM clock
 taken from the level that puts it 0.94 to 1.21 ns ahead of its band, a hold
 margin of 0.2 ns at the tree and at global route, and a per-net layer range on
 the trunk nets. The GDS was merged from the kit's cell and SRAM layouts.

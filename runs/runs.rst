@@ -49,7 +49,7 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - about 1,142,500
      - ``route-01.rst``
    * - route-02
-     - befdc23
+     - efe5965
      - GDS, sign-off cut short
      - +0.89 (nominal RC); -0.589 at sign-off
      - 0; -55.5 at sign-off
