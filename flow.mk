@@ -65,11 +65,17 @@ extra_7_clock_tree := $(ROUTE_SCRIPTS)
 extra_8_global_route := $(ROUTE_SCRIPTS)
 extra_9_detail_route := $(ROUTE_SCRIPTS)
 
-$(FLOW_DIR)/%.inputs: FORCE | $$(previous_$$*)
-	$(call content_stamp,$(previous_$*) $(extra_$*) flow/$*.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS))
-$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
-	@echo "running $*"
-	@$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
+# Write one rule pair per stage, because make never chains a pattern rule
+# through itself and a clean build would stop at the first missing stage.
+define layout_stage
+$(FLOW_DIR)/$(1).inputs: FORCE | $(previous_$(1))
+	$$(call content_stamp,$(previous_$(1)) $(extra_$(1)) flow/$(1).tcl $$(FLOW_SCRIPTS) $$(FLOW_CONSTRAINTS))
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	@echo "running $(1)"
+	@$$(call run_layout,flow/$(1).tcl,$(FLOW_DIR)/$(1).log)
+endef
+$(foreach stage,$(patsubst previous_%,%,$(filter previous_%,$(.VARIABLES))),$(eval $(call layout_stage,$(stage))))
+
 
 .PRECIOUS: $(FLOW_DIR)/%.inputs $(FLOW_DIR)/%.odb
 
