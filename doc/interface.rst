@@ -276,6 +276,11 @@ until the transfer has been captured, strobes are ignored and counted in
 ``dropped``. The first accepted sample starts a block with the ring's
 settings.
 
+A core reset that falls within about 100 ns of the acknowledge of a
+transfer can rewrite the status snapshot while the ring captures it. That
+one status frame can then mix the bits of two snapshots. The settings are not
+affected, and the next status read is whole.
+
 ``ring_rst_n`` alone. The ring's shift register, configuration registers and
 status copy return to their reset values. The core keeps its pending settings
 and its traffic. A transfer that the reset cuts short is either taken whole by
