@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test ci signoff signoff-early
+.PHONY: test ci signoff signoff-early views
 
 # Lock, design description, testbench and mutants, as CI runs them
 test:
@@ -23,6 +23,24 @@ ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan ch
     check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad
 	@echo "CI PASS"
 
-# Whole sign-off of the routed design
-signoff:
+# Whole sign-off of the routed design, then the project's own checks
+signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) check-em EM_SIGNOFF_DIR=build/signoff/cma_top
+	$(MAKE) check-clock-trunk check-scan check-reset-x check-floorplan
+
+# Hand-off views of the routed block
+# Each corner's timing view is written in a session of its own.
+VIEW_DIR := build/views
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+views: $(VIEW_CORNERS:%=$(VIEW_DIR)/cma_top_%.lib) $(FLOW_DIR)/final.gds
+	@cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/cma_top.gds
+	@cp $(FLOW_DIR)/parasitics_slow.spef $(VIEW_DIR)/cma_top_slow.spef
+	@cp $(FLOW_DIR)/parasitics_fast.spef $(VIEW_DIR)/cma_top_fast.spef
+	@cp constraints/cma_top.func.sdc constraints/cma_top.shift.sdc constraints/cma_top.ports.sdc $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
+
+$(VIEW_DIR)/cma_top_%.lib: $(FLOW_DIR)/final.odb flow/13_views.tcl
+	@mkdir -p $(VIEW_DIR)
+	@echo "writing the $* views"
+	@VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) $(call run_layout,flow/13_views.tcl,$(VIEW_DIR)/$*.log)
