@@ -13,3 +13,12 @@ set detail_route_options {-droute_time_limit 1500}
 proc keep_to_layers {layers nets} {
     set_net_routing -layers $layers {*}$nets
 }
+
+# Route nets first and on a range of layers, for the clock trunk
+# A length bound has the global router take the nets ahead of the others and
+# give way last, so that congestion no longer strips their rule (GRT-0273).
+proc route_ahead {layers net_lengths} {
+    dict for {net length} $net_lengths {
+        set_net_routing -layers $layers -max_length $length $net
+    }
+}
