@@ -58,10 +58,13 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[8]}]
 set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0.0 [get_ports ring_rst_n]
 
-# The resets assert asynchronously and are released through reset_sync, so only
-# their wire to the clear pins is bounded, to one core period; removal is covered
-# by the synchronizer and not timed.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The resets assert asynchronously and only their wire to the clear pins is
+# bounded, to one period of the core clock of the mode ($reset_bound, set with
+# the clocks). In functional mode they are released through reset_sync, so
+# removal is covered by the synchronizer and not timed. In shift mode
+# test_mode hands them to the tester past the synchronizers, and the tester
+# releases them on its own shift clock, so the bound is that clock's period.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Configuration words cross from ring_clk as held words under a four-phase
