@@ -10,11 +10,16 @@ connect_supplies
 set_voltage_domain -power VDD -ground VSS
 
 # Core grid
-# TopMetal1 straps of 14 um every 100 um per net keep the layer between its
-# density limits (28%) and carry the current south from the north taps.
+# TopMetal1 straps of 8 um every 33.335 um per net carry the current south
+# from the north taps and feed the Metal1 rails. At 100 um the rails carried
+# 0.63 mA/um at 1.25 times peak between straps, against the 0.35 allowed, and
+# a third of the pitch cuts that to a third. The pitch is the third of 100 um
+# on the manufacturing grid, so every tap still meets a strap of its own net
+# within 0.1 um of its centre. The layer is then 48% covered, within its
+# density limits.
 define_pdn_grid -name core -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 14.0 -pitch 100.0 -offset 30.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -spacing 8.665 -pitch 33.335 -offset 30.0 -extend_to_boundary
 
 # Wide Metal5 straps in the north margin
 # They spread the current of the five taps per net to every TopMetal1 strap,
@@ -24,7 +29,12 @@ set strap_width 26.0
 set north_offset [expr {[lindex $north_band 1] - [microns [[$block getCoreArea] yMin]] + 2.0 + $strap_width / 2}]
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing 4.0 -pitch 60.0 \
     -offset $north_offset -number_of_straps 2 -allow_out_of_core
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Narrow the rail stacks to four cuts a layer
+# A stack the width of the strap blocks every Metal2 and Metal4 track under
+# it at each rail. Four cuts carry a rail's share of current at under a
+# tenth of the Via1 to Via4 limit.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Macro grid
@@ -41,6 +51,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
 # Supply taps, five per net on the TopMetal1 straps at the north edge
+# The chip's taps stand on a 100 um lattice per net, 50 um from VDD to VSS,
+# so they are chosen among the straps that lie on it, every third strap.
+set lattice [expr {[microns [[$block getCoreArea] xMin]] + 30.0}]
 set sources [open $flow_dir/power_sources.toml w]
 puts $sources "# Supply taps of $flow_dir/2_power_grid.odb, written by flow/2_power_grid.tcl"
 puts $sources "\[power\]"
@@ -49,7 +62,10 @@ foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
-            lappend straps [list [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] [microns [$wire yMax]]]
+            set x [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            set off_lattice [expr {fmod($x - $lattice + 1000.0, 50.0)}]
+            if {$off_lattice > 1.0 && $off_lattice < 49.0} continue
+            lappend straps [list $x [microns [$wire yMax]]]
         }
     }
     set straps [lsort -real -index 0 $straps]
