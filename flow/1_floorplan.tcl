@@ -79,7 +79,11 @@ for {set stage 1} {$stage <= 3} {incr stage} {
 set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [microns [$sram getWidth]]
 set macro_height [microns [$sram getHeight]]
-set pair_gap 9.6
+# The gap between the two macros of a row is a vertical routing channel
+# through all four double rows. At 9.6 um it was the tightest place of the
+# global route, since every net from one strip to the next, or from stage
+# 1's strip to the I/O band, crosses a row there or goes round its west end.
+set pair_gap 40.32
 set stack_gap [expr {2 * $row_height}]
 set row_width [expr {2 * $macro_width + $pair_gap}]
 if {$core_width - $row_width < $channel_width + 100.0} {
@@ -119,15 +123,17 @@ foreach inst $macros {
 if {$placed != 12} { error "found $placed stage bank macros, expected 12" }
 
 # Keep cells off the macro edges
-# A halo of 6 um leaves the router room to reach the Metal2 pins along each
-# macro's pin side and keeps cells out of the gaps between macros.
+# A halo of 6 um above and below leaves the router room to reach the Metal2
+# pins along each macro's pin side. Half the pair gap at the sides keeps
+# rows, rails and cells out of the channel between the two macros.
 set halo 6.0
-cut_rows -halo_width_x $halo -halo_width_y $halo
+set side_halo [expr {$pair_gap / 2}]
+cut_rows -halo_width_x $side_halo -halo_width_y $halo
 foreach inst $macros {
     set box [$inst getBBox]
     odb::dbBlockage_create $block \
-        [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
-        [expr {min([$box xMax] + [dbu $halo], [dbu $core_ux])}] [expr {[$box yMax] + [dbu $halo]}]
+        [expr {[$box xMin] - [dbu $side_halo]}] [expr {[$box yMin] - [dbu $halo]}] \
+        [expr {min([$box xMax] + [dbu $side_halo], [dbu $core_ux])}] [expr {[$box yMax] + [dbu $halo]}]
 }
 
 # Place the pins from the pin file
