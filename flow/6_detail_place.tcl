@@ -7,6 +7,11 @@ estimate_parasitics -placement
 # Buffer the ports
 buffer_ports
 
+# Buffer the resets, which buffer_ports leaves out
+foreach port {rst_n ring_rst_n} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # Repair slew, load and fanout
 # Ports under case analysis are buffered too, so that scan_en and test_mode
 # get a buffer tree to their thousands of scan and clock-gate pins.
