@@ -116,8 +116,7 @@ proc band_latency {net} {
 
 # Propagate the clocks and count the port budgets from the trees
 set ::clock_tree_built 1
-read_sdc $sdc_file
-estimate_parasitics -placement
+estimate_corner slow placement
 
 # Delay the early bands to the latest one
 # The bands are built as separate trees, so a band whose tree is shorter
@@ -176,14 +175,35 @@ foreach iterm $macro_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e12
+    set latest ""
+    set latest_arrival -1.0
+    set earliest ""
+    set earliest_arrival 1e12
     foreach net [tree_levels $band_net] {
         if {[llength [$net getITerms]] > 8} continue
         set driver [lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
         set arrival [latency [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-        if {$arrival eq "" || $arrival > $target - 0.3 || $arrival < $target - 0.75} continue
+        if {$arrival eq ""} continue
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$arrival < $earliest_arrival} { set earliest $net; set earliest_arrival $arrival; set earliest_distance $distance }
+        if {$arrival > $target - 0.3} continue
+        if {$arrival > $latest_arrival} { set latest $net; set latest_arrival $arrival; set latest_distance $distance }
+        if {$arrival < $target - 0.75} continue
         if {$distance < $best_distance} { set best $net; set best_distance $distance }
+    }
+
+    # Take the nearest level in time when none lies in the window
+    # A level that is earlier still widens the read window, and the write
+    # path's margin of several nanoseconds covers it. A later one, taken only
+    # when the early levels have no load to spare, leaves the SRAM inputs to
+    # the hold repair.
+    foreach {fallback fallback_arrival fallback_distance} [list $latest $latest_arrival [expr {$latest eq "" ? 0 : $latest_distance}] \
+                                                           $earliest $earliest_arrival [expr {$earliest eq "" ? 0 : $earliest_distance}]] {
+        if {$best ne "" || $fallback eq ""} continue
+        puts [format "no level within the window for %s, taking %s at %.3f ns" [$macro getName] [$fallback getName] $fallback_arrival]
+        set best $fallback
+        set best_distance $fallback_distance
     }
     if {$best eq ""} { error "no level of the stage $stage tree suits [$macro getName]" }
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clk_macro_buffer_[$macro getId]]
@@ -232,35 +252,38 @@ keep_to_layers $min_clock_trunk_layer-$max_signal_layer [lmap net $trunk_nets { 
 report_clock_skew
 foreach {band net} $band_nets { puts [format "band %s latency %.3f ns" $band [band_latency $net]] }
 
-# Repair slew, load and setup at the slow corner
+# Repair slew, load and setup on the slow corner's wires
 # Noise cures are left off, since no limit asks for them and at this size
-# they filled the routing channels with buffers.
+# they filled the routing channels with buffers. Registers stay where the
+# tree reaches them, since a register that setup repair had moved 600 um
+# from its leaf buffer broke the clock slew limit.
+estimate_corner slow placement
 set cells_before [llength [$block getInsts]]
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_cell_moves
 set cells_setup [llength [$block getInsts]]
 
-# Repair hold at the slow and fast corners
-# Extracted wires read hold up to 0.25 ns worse than placed ones at the
-# input registers and the SRAM inputs, so the margin is 0.2 ns.
-repair_timing -hold -hold_margin 0.2
+# Repair hold on the fast corner's wires
+estimate_corner fast placement
+repair_timing -hold -hold_margin $hold_margin
 set cells_hold [llength [$block getInsts]]
 puts "repair added [expr {$cells_setup - $cells_before}] cells for slew and setup, [expr {$cells_hold - $cells_setup}] for hold"
 
 # Legalize
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 
-# Report timing at both corners
+# Report setup on the slow corner's wires and hold on the fast corner's
+estimate_corner slow placement
 report_tns
 report_wns
 report_worst_slack -max
-report_worst_slack -min
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
+estimate_corner fast placement
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
 report_design_area
 
 write_stage 7_clock_tree

@@ -6,6 +6,31 @@ read_stage_corners 7_clock_tree 1
 source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
 
+# Route the clock trunk ahead of the signals
+# Each trunk net may run half again its bounding box, plus 50 um for the
+# jogs to its pins.
+set trunk_lengths {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set half_perimeter [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    dict set trunk_lengths [$net getName] [expr {round(1.5 * $half_perimeter + 50.0)}]
+}
+puts "routing [dict size $trunk_lengths] trunk nets ahead of the signals"
+route_ahead $min_clock_trunk_layer-$max_signal_layer $trunk_lengths
+
 # Route on the cells' tracks with a tenth of each layer held back
 # The stage logic on both sides of the back-to-back macro rows sends its
 # nets round the rows' west ends, and with 0.3 held back the route there
@@ -14,18 +39,18 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.1
 global_route -congestion_report_file $flow_dir/8_global_route.congestion.rpt -verbose
 
 # Time the routed wires
-estimate_parasitics -global_routing
+estimate_corner slow global_routing
 report_tns
 report_wns
 report_worst_slack -max
-report_worst_slack -min
 
 # Repair on the routed wires and route the changes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.03
+repair_timing -setup -setup_margin 0.03 -skip_cell_moves
 repair_design
-repair_timing -hold -hold_margin 0.2
+estimate_corner fast global_routing
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
@@ -33,15 +58,16 @@ global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 20
 check_antennas
 
-# Report timing on the routed wires
-estimate_parasitics -global_routing
+# Report setup on the slow corner's routes and hold on the fast corner's
+estimate_corner slow global_routing
 report_tns
 report_wns
 report_worst_slack -max
-report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
+estimate_corner fast global_routing
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
 report_design_area
 
 write_stage 8_global_route
