@@ -18,7 +18,7 @@ export FLOW_NETLIST := $(SYN_NETLIST)
 export FLOW_PINS := flow/cma_top.pins
 
 STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
-          7_clock_tree 8_global_route 9_detail_route
+          7_clock_tree 8_global_route 9_detail_route 10_eco
 
 .PHONY: synth synth-units floorplan place route gds check-clock-trunk check-clock-trunk-bad flow-ci check-floorplan check-floorplan-bad check-ci-bad \
         equivalence-synth equivalence-place layout-picture FORCE
@@ -60,10 +60,12 @@ previous_6_detail_place := $(FLOW_DIR)/5_scan_stitch.odb
 previous_7_clock_tree := $(FLOW_DIR)/6_detail_place.odb
 previous_8_global_route := $(FLOW_DIR)/7_clock_tree.odb
 previous_9_detail_route := $(FLOW_DIR)/8_global_route.odb
+previous_10_eco := $(FLOW_DIR)/9_detail_route.odb
 extra_1_floorplan := $(FLOW_PINS)
 extra_7_clock_tree := $(ROUTE_SCRIPTS)
 extra_8_global_route := $(ROUTE_SCRIPTS)
 extra_9_detail_route := $(ROUTE_SCRIPTS)
+extra_10_eco := $(ROUTE_SCRIPTS)
 
 # Write one rule pair per stage, because make never chains a pattern rule
 # through itself and a clean build would stop at the first missing stage.
@@ -76,23 +78,22 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 endef
 $(foreach stage,$(patsubst previous_%,%,$(filter previous_%,$(.VARIABLES))),$(eval $(call layout_stage,$(stage))))
 
-
 .PRECIOUS: $(FLOW_DIR)/%.inputs $(FLOW_DIR)/%.odb
 
 # Fill and the final database, DEF and netlist
-$(FLOW_DIR)/final.inputs: FORCE | $(FLOW_DIR)/9_detail_route.odb
-	$(call content_stamp,$(FLOW_DIR)/9_detail_route.odb flow/10_final.tcl $(ROUTE_SCRIPTS) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS))
+$(FLOW_DIR)/final.inputs: FORCE | $(FLOW_DIR)/10_eco.odb
+	$(call content_stamp,$(FLOW_DIR)/10_eco.odb flow/11_final.tcl $(ROUTE_SCRIPTS) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS))
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
-	@echo "running 10_final"
-	@$(call run_layout,flow/10_final.tcl,$(FLOW_DIR)/10_final.log)
-	@grep -E "^(tns|wns|worst slack)" $(FLOW_DIR)/10_final.log
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+	@echo "running 11_final"
+	@$(call run_layout,flow/11_final.tcl,$(FLOW_DIR)/11_final.log)
+	@grep -E "^(tns|wns|worst slack)" $(FLOW_DIR)/11_final.log
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 
 # GDS from the kit's cell and SRAM layouts
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/11_gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/12_gds.py
 	@echo "merging $@"
-	@klayout -b -r flow/11_gds.py > $(FLOW_DIR)/11_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/11_gds.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/11_gds.log
+	@klayout -b -r flow/12_gds.py > $(FLOW_DIR)/12_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/12_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/12_gds.log
 
 # Clock trunk rule on the routed database
 check-clock-trunk: $(FLOW_DIR)/final.odb

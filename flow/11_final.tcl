@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
-read_stage_corners 9_detail_route 1
+read_stage_corners 10_eco 1
 source $::env(LAYOUT_HOOKS)
 
 # Fill the rows with plain fill cells
@@ -22,11 +22,8 @@ puts "wrote $flow_dir/final.odb, final.def and final.v"
 # Report routing and timing on extracted wires
 report_wire_length -summary
 report_design_area
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
+extract_corners
+report_corners
 report_clock_skew
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 3
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 3
