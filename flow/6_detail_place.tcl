@@ -8,8 +8,14 @@ estimate_parasitics -placement
 buffer_ports
 
 # Buffer the resets, which buffer_ports leaves out
+# Every load moves behind the buffer, the synchronizers' clear pins too, and
+# the buffer is kept from later repairs, which took it out again as a
+# buffer that gains no time.
 foreach port {rst_n ring_rst_n} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+    set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${port}_buffer -net_name ${port}_buffered]
+    set_dont_touch $buffer
+    puts "buffered $port ahead of [llength $loads] pins"
 }
 
 # Repair slew, load and fanout
