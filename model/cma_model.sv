@@ -99,6 +99,21 @@ package cma_model_pkg;
       skipped[stage] = 0;
     endfunction
 
+    // Copy the block input and the carried stage state into a second model
+    function cma_model copy();
+      cma_model twin;
+      twin = new();
+      twin.in_i = in_i;
+      twin.in_q = in_q;
+      twin.w_i = w_i;
+      twin.w_q = w_q;
+      twin.c_i = c_i;
+      twin.c_q = c_q;
+      twin.skipped = skipped;
+      twin.sat_count = sat_count;
+      return twin;
+    endfunction
+
     function longint rnd(longint value, int shift);
       return (value + (64'sd1 <<< (shift - 1))) >>> shift;
     endfunction

@@ -15,6 +15,7 @@ module cma_tb;
   localparam int ERROR_LIMIT = 20;
   localparam realtime RING_PERIOD = 50.0;
   localparam realtime RING_PHASE = 13.1;
+  localparam realtime RESET_PHASES[3] = '{3.0, 20.0, 44.0};
 
   // Ports
   logic clk = 1'b0;
@@ -310,6 +311,8 @@ module cma_tb;
 
   typedef struct {
     logic [95:0] word;
+    logic [95:0] word_alt;
+    bit either;
     int block;
     int index;
   } expect_t;
@@ -381,6 +384,26 @@ module cma_tb;
   int latency_checked = 0;
   frame_t last_tag = FRAME_RESET;
 
+  // A block whose settings are one of two frames, after a ring reset cut their
+  // transfer short. Both models run and the outputs must follow one of them.
+  cma_model model_alt;
+  bit pending_either = 1'b0;
+  frame_t pending_alt = FRAME_RESET;
+  bit block_either = 1'b0;
+  frame_t tag_alt = FRAME_RESET;
+  bit either_open = 1'b0;
+  bit either_match[2] = '{1'b1, 1'b1};
+  bit either_reported = 1'b0;
+
+  function automatic void judge_either(bit first_ok, bit second_ok, string where);
+    either_match[0] &= first_ok;
+    either_match[1] &= second_ok;
+    if (!either_match[0] && !either_match[1] && !either_reported) begin
+      either_reported = 1'b1;
+      fail($sformatf("%s: the outputs follow neither frame alone", where));
+    end
+  endfunction
+
   function automatic void unpack_into_model(logic [95:0] sample, int index);
     for (int b = 0; b < BRANCHES; b++) begin
       model.in_i[index][b] = int'(signed'(sample[95 - 24 * b -: 12]));
@@ -396,7 +419,18 @@ module cma_tb;
     int value_i[4];
     int value_q[4];
     length = block_length(tag);
+    if (block_either) begin
+      model_alt = model.copy();
+      model_alt.run_block(tag_alt);
+    end
     model.run_block(tag);
+    if (block_either) begin
+      if (model_alt.cap_on != model.cap_on)
+        fail("bench: the two candidate frames enable different stages");
+      either_open = 1'b1;
+      either_match = '{1'b1, 1'b1};
+      either_reported = 1'b0;
+    end
 
     entry.id = block_id;
     entry.length = length;
@@ -417,6 +451,15 @@ module cma_tb;
         value_q[b] = model.res_q[n][b];
       end
       item.word = pack_sample(value_i, value_q);
+      item.either = block_either;
+      item.word_alt = '0;
+      if (block_either) begin
+        for (int b = 0; b < BRANCHES; b++) begin
+          value_i[b] = model_alt.res_i[n][b];
+          value_q[b] = model_alt.res_q[n][b];
+        end
+        item.word_alt = pack_sample(value_i, value_q);
+      end
       item.block = block_id;
       item.index = n;
       push_residual(item);
@@ -424,11 +467,15 @@ module cma_tb;
         if (!model.cap_on[s])
           continue;
         item.word = {72'd0, 12'(model.cap_i[s][n]), 12'(model.cap_q[s][n])};
+        if (block_either)
+          item.word_alt = {72'd0, 12'(model_alt.cap_i[s][n]), 12'(model_alt.cap_q[s][n])};
         push_capture(s, item);
       end
     end
 
     note = block_spaced ? "" : ", samples closer than the slot";
+    if (block_either)
+      note = {note, $sformatf(", or %s", frame_text(tag_alt))};
     $display("[%0d] block %0d accepted, %s%s", at_cycle, block_id, frame_text(tag), note);
     last_tag = tag;
     previous_length = length;
@@ -460,6 +507,12 @@ module cma_tb;
       if (in_quiet_window() && !same_settings(pending, pending_before))
         fail("bench schedule: a block starts while its settings are in transfer");
       tag = pending;
+      block_either = pending_either;
+      tag_alt = pending_alt;
+      if (pending_either && block_length(pending_alt) != block_length(pending))
+        fail("bench: the two candidate frames differ in block length");
+      if (pending_either && either_open)
+        fail("bench schedule: a second block starts before the first has chosen its frame");
 
       // Restart on a shorter block
       if (previous_length != 0 && block_length(tag) < previous_length) begin
@@ -583,7 +636,11 @@ module cma_tb;
     end
     item = pop_capture(s);
     check_spacing(s, item, $sformatf("cap%0d_valid", s + 1));
-    if (data !== item.word[23:0])
+    if (item.either)
+      judge_either(data === item.word[23:0], data === item.word_alt[23:0],
+                   $sformatf("stage %0d capture, block %0d sample %0d", s + 1, item.block,
+                             item.index));
+    else if (data !== item.word[23:0])
       fail($sformatf("stage %0d capture, block %0d sample %0d: got I %0d Q %0d, expected I %0d Q %0d",
                      s + 1, item.block, item.index, signed'(data[23:12]), signed'(data[11:0]),
                      signed'(item.word[23:12]), signed'(item.word[11:0])));
@@ -636,7 +693,10 @@ module cma_tb;
     end
     item = pop_residual();
     check_spacing(STAGES, item, "res_valid");
-    if (res_data !== item.word) begin
+    if (item.either) begin
+      judge_either(res_data === item.word, res_data === item.word_alt,
+                   $sformatf("stage 3 residual, block %0d sample %0d", item.block, item.index));
+    end else if (res_data !== item.word) begin
       detail = "";
       for (int b = 0; b < BRANCHES; b++)
         if (res_data[95 - 24 * b -: 24] !== item.word[95 - 24 * b -: 24])
@@ -718,6 +778,7 @@ module cma_tb;
     pending_before = pending;
     pending = frame_t'(frame);
     pending_known = 1'b1;
+    pending_either = 1'b0;
     quiet_from = load_time - 2.0 * period_ns;
     quiet_until = load_time + TRANSFER_RING_CYCLES * RING_PERIOD + 4.0 * period_ns;
     loads_since_ring_reset++;
@@ -794,11 +855,14 @@ module cma_tb;
     status_restart = 1'b0;
     status_dropped = 0;
     pending_known = 1'b0;
+    pending_either = 1'b0;
+    either_open = 1'b0;
   endfunction
 
   function automatic void take_config_after_reset();
     pending = ring_config;
     pending_known = 1'b1;
+    pending_either = 1'b0;
     status_copy_known = 1'b0;
     if (ring_config.clear_status)
       status_known = 1'b0;
@@ -844,22 +908,80 @@ module cma_tb;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     if (load_first_cycle) begin
-      // The frame in the shift register after its reset is not specified, so the
-      // bench starts no block and reads no settings until the next known load
+      // The shift register resets to zeros, so this load sends the all-zero
+      // frame. Its transfer starts two edges late, once the ring leaves reset.
       ring_load = 1'b1;
-      shift_expect = status_copy;
-      shift_expect_known = 1'b1;
-      status_copy = status_frame();
-      pending_known = 1'b0;
-      status_known = 1'b0;
-      quiet_from = $realtime;
-      quiet_until = $realtime + (TRANSFER_RING_CYCLES + 1) * RING_PERIOD;
-      loads_since_ring_reset++;
+      start_transfer('0);
+      quiet_until = $realtime + (TRANSFER_RING_CYCLES + 3) * RING_PERIOD;
       $display("[%0d] ring_rst_n released, load in the first ring cycle", cycle);
       @(negedge ring_clk);
       ring_load = 1'b0;
     end else begin
       $display("[%0d] ring_rst_n released", cycle);
+    end
+  endtask
+
+  // Load a frame and reset the ring the given time after the load edge
+  task automatic cut_transfer(frame_t frame, realtime delay);
+    frame_t previous;
+    logic [63:0] unused;
+    ring_busy = 1'b1;
+    previous = pending;
+    $display("[%0d] ring load: %s, ring_rst_n %0.1f ns after the load edge", cycle,
+             frame_text(frame), delay);
+    ring_frame(frame, 1'b0, 1'b0, unused);
+    ring_load = 1'b1;
+    start_transfer(frame);
+    @(posedge ring_clk);
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_load = 1'b0;
+      end
+      begin
+        #(delay);
+        ring_rst_n = 1'b0;
+      end
+    join
+    ring_config = FRAME_RESET;
+    status_copy = '0;
+    status_copy_known = 1'b1;
+    loads_since_ring_reset = 0;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+
+    // The shift register comes out of reset all zeros
+    shift_expect = '0;
+    shift_expect_known = 1'b1;
+    pending = previous;
+    pending_alt = frame;
+    pending_either = 1'b1;
+    repeat (STATUS_WAIT) @(negedge ring_clk);
+    ring_busy = 1'b0;
+  endtask
+
+  // Keep the model of the frame that the last block's outputs followed
+  int either_old = 0;
+  int either_new = 0;
+
+  task automatic resolve_either();
+    if (!either_open) begin
+      fail("bench schedule: no block ran with either of two frames");
+      return;
+    end
+    either_open = 1'b0;
+    pending_either = 1'b0;
+    if (either_match[0] && either_match[1]) begin
+      fail("bench: both candidate frames give the same outputs");
+    end else if (either_match[1]) begin
+      $display("[%0d] block %0d ran with the new frame", cycle, block_id);
+      model = model_alt;
+      pending = pending_alt;
+      last_tag = tag_alt;
+      either_new++;
+    end else if (either_match[0]) begin
+      $display("[%0d] block %0d ran with the old frame", cycle, block_id);
+      either_old++;
     end
   endtask
 
@@ -1109,7 +1231,7 @@ module cma_tb;
     frame_t first;
     frame_t second;
     logic [63:0] shifted;
-    watchdog_ns = 0.8e6 * (period_ns / 7.272);
+    watchdog_ns = 2.5e6 * (period_ns / 7.272);
     set_stimulus(STIM_SOURCES);
     first = make_frame(64, 3'b111, 9, 6, 'h2400);
     second = make_frame(64, 3'b111, 11, 4, 'h1c00);
@@ -1153,7 +1275,31 @@ module cma_tb;
     wait (!ring_busy);
     run_blocks('{second, second}, SLOT);
     drain();
-    $display("status not read after the first-cycle load, whose frame is not specified");
+
+    // Cut transfers short at several points, each followed by one block, then
+    // in steps of an eighth of a clk period after the edge that raises the request
+    for (int delay_cycles = 0; delay_cycles <= 6; delay_cycles++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        cut_transfer(same_settings(pending, first) ? second : first,
+                     delay_cycles * RING_PERIOD + RESET_PHASES[phase]);
+        feed(block_length(first), 1);
+        drain();
+        resolve_either();
+      end
+    end
+    for (int step = 1; step <= 8; step++) begin
+      cut_transfer(same_settings(pending, first) ? second : first,
+                   RING_PERIOD + step * period_ns / 8.0);
+      feed(block_length(first), 1);
+      drain();
+      resolve_either();
+    end
+    $display("ring resets during a transfer: %0d blocks with the old frame, %0d with the new",
+             either_old, either_new);
+    if (either_old == 0 || either_new == 0)
+      fail("bench schedule: the ring resets do not straddle the capture of a transfer");
+    read_status(pending);
+    end_checks();
   endtask
 
   task automatic test_overrun();
