@@ -896,6 +896,36 @@ module cma_tb;
     wait_config();
   endtask
 
+  // Hold the ring in reset across a core reset, so that the core waits for its
+  // configuration and discards every strobe until the count saturates
+  task automatic saturate_dropped();
+    int strobes;
+    strobes = 65536 + 16;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_config = FRAME_RESET;
+    status_copy = '0;
+    status_copy_known = 1'b1;
+    shift_expect = '0;
+    shift_expect_known = 1'b1;
+    loads_since_ring_reset = 0;
+    @(negedge clk);
+    $display("[%0d] rst_n asserted with the ring held in reset", cycle);
+    rst_n = 1'b0;
+    core_state = CORE_RESET;
+    lose_blocks();
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    core_state = CORE_WAIT_CONFIG;
+    repeat (strobes) send(next_sample());
+    $display("[%0d] %0d strobes sent while the core waits for its configuration", cycle, strobes);
+    if (status_dropped != 65535)
+      fail($sformatf("bench: the expected dropped count is %0d, not 65535", status_dropped));
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    wait_config();
+  endtask
+
   task automatic ring_reset(bit load_first_cycle);
     $display("[%0d] ring_rst_n asserted after %0d loads", cycle, loads_since_ring_reset);
     @(negedge ring_clk);
@@ -1202,7 +1232,7 @@ module cma_tb;
   task automatic test_core_reset();
     frame_t first;
     frame_t second;
-    watchdog_ns = 0.8e6 * (period_ns / 7.272);
+    watchdog_ns = 1.8e6 * (period_ns / 7.272);
     set_stimulus(STIM_SOURCES);
     first = make_frame(64, 3'b111, 9, 6, 'h2400);
     second = make_frame(64, 3'b111, 11, 4, 'h1c00);
@@ -1224,6 +1254,11 @@ module cma_tb;
       fail("bench schedule: the second core reset does not follow an even number of loads");
     core_reset(2 * SLOT + 7);
     run_blocks('{second, second}, SLOT);
+    end_checks();
+
+    // Saturate the dropped count and read it
+    saturate_dropped();
+    read_status(FRAME_RESET);
     end_checks();
   endtask
 
