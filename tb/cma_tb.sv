@@ -12,6 +12,8 @@ module cma_tb;
   localparam int TRANSFER_RING_CYCLES = 8;
   localparam int CONFIG_WAIT_RING_CYCLES = 40;
   localparam int RESTART_SETTLE = 64;
+  localparam int TURN_FIRST_OFFSET = 14;
+  localparam int TURN_LAST_OFFSET = 26;
   localparam int ERROR_LIMIT = 20;
   localparam realtime RING_PERIOD = 50.0;
   localparam realtime RING_PHASE = 13.1;
@@ -378,6 +380,7 @@ module cma_tb;
   bit overrun_next = 1'b0;
   int overrun_left = 0;
   int blocks_started = 0;
+  int blocks_since_reset = 0;
   int blocks_completed = 0;
   int blocks_finished = 0;
   int latency_margin_min = 1 << 30;
@@ -483,6 +486,14 @@ module cma_tb;
     blocks_completed++;
   endfunction
 
+  // A block sent near the end of stage 1's block may find bank A or B just
+  // emptied or still in use. Its strobes wait here until the status says
+  // whether it was discarded.
+  bit probe_mode = 1'b0;
+  int probe_count = 0;
+  logic [95:0] probe_samples[256];
+  longint probe_cycles[256];
+
   // Predict what the core does with a strobe sampled at the given cycle
   function automatic void predict(logic [95:0] sample, longint at_cycle);
     case (core_state)
@@ -494,6 +505,16 @@ module cma_tb;
       end
       default: ;
     endcase
+
+    // Hold back the strobes of a block whose fate is read from the status
+    if (probe_mode) begin
+      if (probe_count == 0 && (fill != 0 || overrun_left != 0))
+        fail("bench schedule: a probed block does not start at a block boundary");
+      probe_samples[probe_count] = sample;
+      probe_cycles[probe_count] = at_cycle;
+      probe_count++;
+      return;
+    end
 
     if (overrun_left > 0) begin
       overrun_left--;
@@ -537,6 +558,7 @@ module cma_tb;
       block_id = next_block_id;
       next_block_id++;
       blocks_started++;
+      blocks_since_reset++;
       block_spaced = 1'b1;
     end else if (at_cycle - previous_strobe_cycle < SLOT) begin
       block_spaced = 1'b0;
@@ -596,6 +618,8 @@ module cma_tb;
   logic [95:0] res_last = '0;
   int reset_low_samples = 0;
   realtime first_cap3_time = 0.0;
+  int last_cap1_block = -1;
+  longint last_cap1_cycle = 0;
 
   // Hold consecutive samples of a block exactly one apply slot apart
   function automatic void check_spacing(int port, expect_t item, string name);
@@ -647,8 +671,11 @@ module cma_tb;
     if (book.exists(item.block)) begin
       if (s == 2 && item.index == 0)
         book[item.block].first_cap3_time = $realtime;
-      if (s == 0 && item.index == book[item.block].length - 1)
+      if (s == 0 && item.index == book[item.block].length - 1) begin
         book[item.block].last_cap1_time = $realtime;
+        last_cap1_block = item.block;
+        last_cap1_cycle = cycle;
+      end
     end
   endfunction
 
@@ -857,6 +884,7 @@ module cma_tb;
     pending_known = 1'b0;
     pending_either = 1'b0;
     either_open = 1'b0;
+    blocks_since_reset = 0;
   endfunction
 
   function automatic void take_config_after_reset();
@@ -893,6 +921,33 @@ module cma_tb;
     core_state = CORE_WAIT_CONFIG;
     send(next_sample());
     $display("[%0d] rst_n released, strobe in the first cycle", cycle);
+    wait_config();
+  endtask
+
+  // Pulse rst_n between two clock edges with test_mode high, which hands the
+  // pin straight to the flip-flops. The pulse falls in the cycle before a
+  // residual leaves, so nothing may come out in the next cycle.
+  task automatic test_mode_reset();
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(posedge res_valid);
+    repeat (APPLY_SLOT - 1) @(posedge clk);
+    #(0.3 * period_ns);
+    $display("[%0d] rst_n pulsed between clock edges in test mode, %0d residuals in flight", cycle,
+             res_count);
+    rst_n = 1'b0;
+    core_state = CORE_RESET;
+    lose_blocks();
+    foreach (cap_last[s])
+      cap_last[s] = '0;
+    res_last = '0;
+    #(0.1 * period_ns);
+    rst_n = 1'b1;
+    core_state = CORE_WAIT_CONFIG;
+
+    // Leave test mode once the synchronizer has let the reset go
+    repeat (3) @(negedge clk);
+    test_mode = 1'b0;
     wait_config();
   endtask
 
@@ -949,6 +1004,31 @@ module cma_tb;
     end else begin
       $display("[%0d] ring_rst_n released", cycle);
     end
+  endtask
+
+  // Reset the ring and shift a pattern in from the edge after ring_rst_n rises.
+  // The ring's own reset ends two edges later, and it must still take every bit.
+  task automatic ring_reset_and_shift(logic [63:0] pattern);
+    ring_busy = 1'b1;
+    $display("[%0d] ring_rst_n asserted, then shifting %h from the release on", cycle, pattern);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_config = FRAME_RESET;
+    status_copy = '0;
+    status_copy_known = 1'b1;
+    loads_since_ring_reset = 0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    for (int i = 0; i < 64; i++) begin
+      ring_shift = 1'b1;
+      ring_in = pattern[i];
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    shift_expect = pattern;
+    shift_expect_known = 1'b1;
+    ring_busy = 1'b0;
   endtask
 
   // Load a frame and reset the ring the given time after the load edge
@@ -1106,6 +1186,70 @@ module cma_tb;
     $display("FIGURE power_to_ns %0d", $rtoi(to_ns));
   endtask
 
+  // Read whether the probed block was discarded, then predict its strobes
+  task automatic settle_probe(frame_t frame, output bit discarded);
+    logic [63:0] shifted;
+    int dropped_before;
+    ring_busy = 1'b1;
+    status_known = 1'b0;
+    ring_frame(frame, 1'b1, 1'b0, shifted);
+    repeat (STATUS_WAIT) @(negedge ring_clk);
+    ring_frame(frame, 1'b1, 1'b0, shifted);
+    repeat (2) @(negedge ring_clk);
+    ring_frame(frame, 1'b0, 1'b0, shifted);
+    ring_busy = 1'b0;
+
+    dropped_before = status_dropped;
+    probe_mode = 1'b0;
+    discarded = int'(shifted[19:4]) != dropped_before;
+    if (discarded) begin
+      status_overrun[0] = 1'b1;
+      for (int i = 0; i < probe_count; i++)
+        if (status_dropped < 65535)
+          status_dropped++;
+    end else begin
+      for (int i = 0; i < probe_count; i++)
+        predict(probe_samples[i], probe_cycles[i]);
+    end
+    status_known = 1'b1;
+    if (discarded)
+      $display("[%0d] status: overrun %b, dropped %0d, so the probed block was discarded", cycle,
+               shifted[2:0], shifted[19:4]);
+    else
+      $display("[%0d] status: overrun %b, dropped %0d, so the probed block was accepted", cycle,
+               shifted[2:0], shifted[19:4]);
+    if (shifted[19:0] !== status_frame()[19:0])
+      fail($sformatf("status %h after a probed block, expected %h (dropped %0d before it)",
+                     shifted[19:0], status_frame()[19:0], dropped_before));
+  endtask
+
+  // Fill both banks of stage 1 with blocks of the first frame, then send a
+  // block of the second frame the given number of cycles after stage 1's last
+  // capture of the older block
+  task automatic bank_turn_trial(frame_t first, frame_t second, int offset, output bit discarded);
+    int older;
+    longint limit;
+    if (!same_settings(pending, first))
+      configure(first);
+    older = next_block_id;
+    feed(2 * block_length(first), 1);
+    configure(second);
+    limit = cycle + 4 * SLOT * block_length(first);
+    while (last_cap1_block != older && cycle < limit)
+      @(negedge clk);
+    if (last_cap1_block != older)
+      fail($sformatf("stage 1 never captured the last sample of block %0d", older));
+    while (cycle + 1 < last_cap1_cycle + offset)
+      @(negedge clk);
+    $display("[%0d] block sent %0d cycles after stage 1's last capture of block %0d, into bank %s",
+             cycle + 1, offset, older, (blocks_since_reset % 2 == 0) ? "A" : "B");
+    probe_mode = 1'b1;
+    probe_count = 0;
+    feed(block_length(second), 1);
+    settle_probe(second, discarded);
+    drain();
+  endtask
+
   // Tests
   task automatic test_workload();
     frame_t frames[$];
@@ -1168,9 +1312,18 @@ module cma_tb;
                make_frame(64, 3'b111, 8, 4, 'h2000), make_frame(64, 3'b000, 8, 4, 'h2000),
                make_frame(64, 3'b111, 8, 4, 'h2000)};
     run_blocks(frames, SLOT);
+    drain();
+
+    // Send a block with every stage disabled and then an enabled one, both
+    // well within one block time, so each stage finds the enabled block waiting
+    // when it finishes the disabled one and must still restart its weights
+    configure(make_frame(64, 3'b000, 8, 4, 'h2000));
+    feed(64, 1);
+    configure(make_frame(64, 3'b111, 8, 4, 'h2000));
+    feed(64, 1);
     end_checks();
-    if (blocks_finished != frames.size())
-      fail($sformatf("%0d of %0d blocks finished", blocks_finished, frames.size()));
+    if (blocks_finished != frames.size() + 2)
+      fail($sformatf("%0d of %0d blocks finished", blocks_finished, frames.size() + 2));
   endtask
 
   task automatic test_config();
@@ -1256,6 +1409,12 @@ module cma_tb;
     run_blocks('{second, second}, SLOT);
     end_checks();
 
+    // Reset in test mode while a block leaves, then run on
+    run_blocks('{second}, SLOT);
+    test_mode_reset();
+    run_blocks('{second}, SLOT);
+    drain();
+
     // Saturate the dropped count and read it
     saturate_dropped();
     read_status(FRAME_RESET);
@@ -1311,6 +1470,13 @@ module cma_tb;
     run_blocks('{second, second}, SLOT);
     drain();
 
+    // Shift from the release of ring_rst_n on, with zeros and then ones in the
+    // bits that arrive while the ring is still held in reset
+    ring_reset_and_shift(64'h5a3c_96e1_0f87_2d40);
+    ring_write(second);
+    ring_reset_and_shift(64'ha5c3_691e_f078_d2bf);
+    ring_write(first);
+
     // Cut transfers short at several points, each followed by one block, then
     // in steps of an eighth of a clk period after the edge that raises the request
     for (int delay_cycles = 0; delay_cycles <= 6; delay_cycles++) begin
@@ -1340,8 +1506,12 @@ module cma_tb;
   task automatic test_overrun();
     frame_t frame;
     frame_t cleared;
+    frame_t other;
     longint start;
-    watchdog_ns = 0.6e6 * (period_ns / 7.272);
+    int offset;
+    int expected;
+    bit discarded;
+    watchdog_ns = 2.0e6 * (period_ns / 7.272);
     set_stimulus(STIM_RANDOM);
     frame = make_frame(64, 3'b111, 9, 5, 'h2000);
     configure(frame);
@@ -1360,9 +1530,35 @@ module cma_tb;
     cleared = frame;
     cleared.clear_status = 1'b1;
     read_status(cleared);
+    drain();
+
+    // Send the third of three blocks one cycle later in each trial, counted from
+    // stage 1's last capture of the first, so that the first accepted offset is
+    // the earliest cycle at which bank A is free. Start from an even block count
+    // so that the waiting second block sits in bank B.
+    other = make_frame(64, 3'b111, 12, 3, 'h2c00);
+    configure(frame);
+    if (blocks_since_reset % 2 != 0) begin
+      feed(64, 1);
+      drain();
+    end
+    expected = blocks_finished;
+    for (offset = TURN_FIRST_OFFSET; offset <= TURN_LAST_OFFSET; offset++) begin
+      bank_turn_trial(frame, other, offset, discarded);
+      expected += discarded ? 2 : 3;
+      if (!discarded)
+        break;
+    end
+    if (offset == TURN_FIRST_OFFSET || offset > TURN_LAST_OFFSET)
+      fail($sformatf("bench schedule: the offsets %0d to %0d do not straddle the bank's release",
+                     TURN_FIRST_OFFSET, TURN_LAST_OFFSET));
+
+    // Repeat the first accepted offset with the waiting block in bank A
+    bank_turn_trial(frame, other, offset, discarded);
+    expected += discarded ? 2 : 3;
     end_checks();
-    if (blocks_finished != 5)
-      fail($sformatf("%0d of 5 blocks finished", blocks_finished));
+    if (blocks_finished != expected)
+      fail($sformatf("%0d of %0d blocks finished", blocks_finished, expected));
   endtask
 
   task automatic test_saturation();
