@@ -266,7 +266,9 @@ Resets
 ------
 
 Both resets assert asynchronously and are released through two flip-flops
-of their own clock (bypassed when ``test_mode`` is 1).
+of their own clock. When ``test_mode`` is 1 the synchronizers are bypassed,
+and a pulse on a reset port of any width, even one between two clock edges,
+is a full reset of its domain.
 
 ``rst_n`` alone. All blocks in flight are lost, the outputs go to 0, and the
 weights, coefficients, status and pending settings of the core return to their
@@ -327,8 +329,9 @@ Outcomes where requests meet
      - As under Resets; the ring keeps its registers
    * - ``ring_rst_n`` in mid-traffic
      - Traffic goes on with the core's settings
-   * - ``ring_load`` in the first ``ring_clk`` cycle after ``ring_rst_n`` rises
-     - Accepted, starts a transfer
+   * - ``ring_load``, ``ring_shift`` and ``ring_in`` in the first ``ring_clk``
+       cycles after ``ring_rst_n`` rises
+     - Accepted in order, as in any other cycle. A load starts a transfer
    * - ``clear_status`` set in a frame
      - The status snapshot of that transfer holds the flags and count before
        the clear
