@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per run that reached a stage. Setup figures are at the slow corner
+One row per layout run that reached a stage. Verification runs have their own
+records (``mutants-01.rst``). Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before the clock
 tree the clocks are ideal. Area is the standard-cell area without the macros.
 
