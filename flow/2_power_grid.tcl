@@ -10,16 +10,18 @@ connect_supplies
 set_voltage_domain -power VDD -ground VSS
 
 # Core grid
-# TopMetal1 straps of 8 um every 33.335 um per net carry the current south
-# from the north taps and feed the Metal1 rails. At 100 um the rails carried
-# 0.63 mA/um at 1.25 times peak between straps, against the 0.35 allowed, and
-# a third of the pitch cuts that to a third. The pitch is the third of 100 um
-# on the manufacturing grid, so every tap still meets a strap of its own net
-# within 0.1 um of its centre. The layer is then 48% covered, within its
-# density limits.
+# TopMetal1 straps of 6 um every 20 um per net, VSS 10 um east of VDD, carry
+# the current south from the north taps and feed the Metal1 rails. The rail
+# current next to a strap grows with the pitch. On the sign-off workload at
+# 1.25 times peak, a 33.3 um pitch left the rails at the strip mouths with
+# 0.46 mA/um against the 0.35 allowed, and 20 um cuts that to about 0.27.
+# The pitch divides 100 um, so the chip's taps, 100 um apart per net and 50
+# um from VDD to VSS, each stay on a strap of their own net. A tap strap
+# carries its 23 mA down to the north Metal5 straps at under 4 mA/um. The
+# layer is 60% covered.
 define_pdn_grid -name core -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -spacing 8.665 -pitch 33.335 -offset 30.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 20.0 -offset 30.0 -extend_to_boundary
 
 # Wide Metal5 straps in the north margin
 # They spread the current of the five taps per net to every TopMetal1 strap,
@@ -32,8 +34,8 @@ add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing 4.0 -pitch 
 
 # Narrow the rail stacks to four cuts a layer
 # A stack the width of the strap blocks every Metal2 and Metal4 track under
-# it at each rail. Four cuts carry a rail's share of current at under a
-# tenth of the Via1 to Via4 limit.
+# it at each rail. Four cuts carry a rail's share of current within the
+# Via1 to Via4 limit.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
@@ -52,7 +54,7 @@ pdngen -dont_add_pins
 
 # Supply taps, five per net on the TopMetal1 straps at the north edge
 # The chip's taps stand on a 100 um lattice per net, 50 um from VDD to VSS,
-# so they are chosen among the straps that lie on it, every third strap.
+# so they are chosen among the straps that lie on it, every fifth strap.
 set lattice [expr {[microns [[$block getCoreArea] xMin]] + 30.0}]
 set sources [open $flow_dir/power_sources.toml w]
 puts $sources "# Supply taps of $flow_dir/2_power_grid.odb, written by flow/2_power_grid.tcl"
