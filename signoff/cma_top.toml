@@ -99,3 +99,8 @@ sources.VDD = [["TopMetal1", 240.08, 1657.42], ["TopMetal1", 640.08, 1657.42], [
                ["TopMetal1", 1640.08, 1657.42], ["TopMetal1", 2040.08, 1657.42]]
 sources.VSS = [["TopMetal1", 290.08, 1657.42], ["TopMetal1", 690.08, 1657.42], ["TopMetal1", 1190.08, 1657.42],
                ["TopMetal1", 1690.08, 1657.42], ["TopMetal1", 2090.08, 1657.42]]
+
+# The kit's extra rules run on one core for over an hour at this size, and a
+# release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
