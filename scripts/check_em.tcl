@@ -172,6 +172,27 @@ proc via_at {cut_layer x y} {
     return ""
 }
 
+# Via between two nodes that lie outside it
+# The solver's nodes of two straps sit on each strap's own centre line, so a
+# narrow via where the straps overlap can lie between them and hold neither.
+# The via is then the one that the box spanned by the two nodes overlaps.
+proc via_between {cut_layer x0 y0 x1 y1} {
+    set span [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+    lassign $span sx0 sy0 sx1 sy1
+    set found {}
+    for {set bx [expr {$sx0 / $::bucket_size}]} {$bx <= $sx1 / $::bucket_size} {incr bx} {
+        for {set by [expr {$sy0 / $::bucket_size}]} {$by <= $sy1 / $::bucket_size} {incr by} {
+            if {![info exists ::via_buckets($cut_layer,$bx,$by)]} continue
+            foreach id $::via_buckets($cut_layer,$bx,$by) {
+                lassign $::via_box($id) vx0 vy0 vx1 vy1
+                if {$vx0 <= $sx1 && $vx1 >= $sx0 && $vy0 <= $sy1 && $vy1 >= $sy0 && $id ni $found} { lappend found $id }
+            }
+        }
+    }
+    if {[llength $found] == 1} { return [lindex $found 0] }
+    return ""
+}
+
 proc keep_worst {net layer value text} {
     if {![info exists ::worst($net,$layer)] || $value > [lindex $::worst($net,$layer) 0]} {
         set ::worst($net,$layer) [list $value {*}$text]
@@ -197,6 +218,7 @@ foreach net_name $nets {
     set unparsed 0
     set unmatched 0
     array unset rows
+    array unset carried
     while {[gets $stream line] >= 0} {
         if {[incr line_number] % 200000 == 0} { puts "  line $line_number" }
         set fields [split $line ,]
@@ -246,11 +268,14 @@ foreach net_name $nets {
         }
         set id [via_at $cut $x0 $y0]
         if {$id eq ""} { set id [via_at $cut $x1 $y1] }
+        if {$id eq ""} { set id [via_between $cut $x0 $y0 $x1 $y1] }
         if {$id eq ""} {
             if {[incr unmatched] <= 3} { fail "via segment on line $line_number of $path lies in no $cut via of $net_name" }
             continue
         }
         incr rows($cut)
+        set carried($layer0) 1
+        set carried($layer1) 1
         set via_sum($id) [expr {$via_sum($id) + $milliamperes}]
         incr via_rows($id)
     }
@@ -271,8 +296,10 @@ foreach net_name $nets {
     }
 
     # Every supply layer must have carried current
+    # A layer that holds only the pads of via stacks carries it through the
+    # vias that join it.
     foreach layer [concat [array names shape_layers] [array names via_layers]] {
-        if {![info exists rows($layer)] || $rows($layer) == 0} {
+        if {(![info exists rows($layer)] || $rows($layer) == 0) && ![info exists carried($layer)]} {
             fail "$net_name has shapes on $layer but no segment of $path lies there"
         }
         set layer_rows($net_name,$layer) [expr {[info exists rows($layer)] ? $rows($layer) : 0}]
