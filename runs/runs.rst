@@ -59,3 +59,13 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 0 (router)
      - about 1,172,300
      - ``route-02.rst``
+   * - route-03
+     - e95dff1
+     - GDS, whole sign-off
+     - +0.811 at sign-off
+     - 0
+     - +0.082 at sign-off
+     - 0
+     - 0
+     - 1,143,752
+     - ``route-03.rst``
