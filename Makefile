@@ -10,9 +10,9 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: test ci signoff signoff-early views
 
-# Lock, design description, testbench and mutants, as CI runs them
+# Lock, design description, testbench, mutants and coverage, as CI runs them
 test:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/test
 
 # Constraints of the placed design before routing
 signoff-early: $(FLOW_DIR)/5_scan_stitch.odb
