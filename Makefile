@@ -24,8 +24,10 @@ ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan ch
 	@echo "CI PASS"
 
 # Whole sign-off of the routed design, then the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) check-em EM_SIGNOFF_DIR=build/signoff/cma_top
 	$(MAKE) check-clock-trunk check-scan check-reset-x check-floorplan
 
