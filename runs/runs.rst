@@ -69,3 +69,13 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 0
      - 1,143,752
      - ``route-03.rst``
+   * - route-04
+     - 7891a3d
+     - GDS, whole sign-off
+     - +0.579 at sign-off
+     - 0
+     - +0.102 at sign-off
+     - 0
+     - 0
+     - 1,145,598
+     - ``route-04.rst``
