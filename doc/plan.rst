@@ -441,8 +441,9 @@ starting utilization, the area of the scan-inserted netlist's cells and of the
 12 macros over the core area, is 52%, and the floorplan script derives the
 outline from the netlist. The outline is frozen with the RTL.
 
-A macro is 596.48 x 118.78 um, so a row of two is about 1,203 um wide. The
-macros block Metal1 to Metal4 and have all their pins on one long side, and
+A macro is 596.48 x 118.78 um. The two macros of a row stand 40.32 um apart
+with the rows of that gap left empty, a vertical routing channel through every
+macro row, so a row is 1,233.28 um wide. The macros block Metal1 to Metal4 and have all their pins on one long side, and
 Metal5, the top signal layer, runs horizontally, so no signal crosses a macro
 row. Each stage therefore gets a horizontal band. Its bank A macros stand in a
 row at the top of the band (R0, pins down) and its bank B macros in a row at
@@ -467,8 +468,8 @@ registers beside their pins.
      - 2,322.72 x 1,659.42
    * - Core
      - 2,302.56 x 1,572.48, from (10.08, 11.34)
-   * - Macro row, two macros
-     - 1,193 x 118.8
+   * - Macro row, two macros and their channel
+     - 1,233.28 x 118.8
    * - South I/O band
      - 2,302.56 x 98.28
    * - Stage band, each
@@ -486,6 +487,11 @@ straps that spread the tap current. Each stage band then holds about 340,000
 um2 of cells, 45% to 50% of its free area at placement. The floorplan check
 holds each stage region to 65% at placement.
 
+During global placement each stage's cells are drawn into their own band by
+temporary regions, which are removed before legalization. Without them the
+placer spread the registers of stages 2 and 3 across each other's bands, and
+their nets went round the west ends of the back-to-back macro rows.
+
 Pins. The 269 south pins are on Metal4 and the west pins on Metal3. From west
 to east the south edge carries ``in_strobe``, ``in_sample[95]`` to
 ``in_sample[0]``, then each captured bus with its valid first, then
@@ -495,13 +501,24 @@ the clocks, resets, ring and test ports. ``flow/cma_top.pins`` is the pin file.
 Clock tree and scan
 -------------------
 
-The ``clk`` pin is at the middle of the west edge. The trunk runs north and
-south in the west channel and branches east into each band and into the I/O
-band. Every clock net from the root to the last branching level is routed on
-Metal3 to Metal5 at double width and double spacing, since the clock trunks
-carry current for 15 years at 125 C. Leaf nets use the default rule. The
-macro clock pins hang on an earlier branch than the flip-flops around them,
-for the useful skew above.
+The ``clk`` pin is at the middle of the west edge. A ``sg13g2_buf_16`` root
+beside it drives the trunk, which runs north and south on Metal4 in the west
+channel to one tap per band, the I/O band and the three stage bands. The tree
+below each tap is built with clusters of at most 8 sinks, because the
+library's fanout limit of 8 binds clock nets too. Every clock net from the
+root to the last branching level carries a non-default rule of double width
+and double spacing on Metal3 to Metal5, since the clock trunks carry current
+for 15 years at 125 C, and these nets are routed before the signals. Leaf
+nets use the default rule. Each macro clock pin hangs on the upper level of
+its band's tree that puts it 0.7 to 1.1 ns ahead of the flip-flops around it,
+for the useful skew above. ``ring_clk`` has a tree of its own, and
+``scan_en`` a buffer tree.
+
+Timing is repaired at sign-off's parasitics: setup and slew on the slow
+corner's extraction (1.12 times the kit's capacitance), hold on the fast
+corner's (0.88 times) with a 0.05 ns margin. An ECO stage repairs the last
+slew, load, setup and hold misses on the routed database and routes the
+changes.
 
 Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
 domain and one in the ``ring_clk`` domain, so no chain crosses domains. Flops
