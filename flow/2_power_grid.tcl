@@ -32,6 +32,21 @@ set north_offset [expr {[lindex $north_band 1] - [microns [[$block getCoreArea] 
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing 4.0 -pitch 60.0 \
     -offset $north_offset -number_of_straps 2 -allow_out_of_core
 
+# Metal5 ties across the logic
+# The SRAM grid ties the macro columns sideways, so they sit about 1.2 mV
+# above the west logic, and the rails at the mouths of the strips between
+# the macro rows carried the difference at up to 0.45 mA/um. These straps tie
+# the TopMetal1 straps sideways over the west logic, the channel and the
+# strips, and pdngen leaves them out over the macros. Each lies midway
+# between two rails so that the other net's rail stacks pass beside it,
+# which bounds the width to 2 um (1.4 mA within the limit, several times a
+# rail's share). A pitch of 16 rows per net, VSS 8 rows above VDD, covers
+# 6.6% of Metal5, the top signal layer. The first strap lies 30 um above the
+# I/O band and the last below the north macro row.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing [expr {8 * $row_height - 2.0}] \
+    -pitch [expr {16 * $row_height}] -offset [expr {34.5 * $row_height}] -number_of_straps 22
+
 # Narrow the rail stacks to four cuts a layer
 # A stack the width of the strap blocks every Metal2 and Metal4 track under
 # it at each rail. Four cuts carry a rail's share of current within the
