@@ -536,6 +536,35 @@ edge spread the tap current to every TopMetal1 strap. Metal5 straps stay out
 of the south I/O band, where the buses run. No signal or clock net uses
 TopMetal1.
 
+.. list-table:: Grid as built
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width and pitch per net
+   * - TopMetal1
+     - Vertical straps over the whole core
+     - 6 um every 20 um, VSS 10 um east of VDD
+   * - Metal5, north margin
+     - Two straps per net, outside the core
+     - 26 um
+   * - Metal5, over the macros
+     - Macro grid across the Metal4 supply pins
+     - 3 um every 24 um
+   * - Metal5, over the logic, channel and strips
+     - Horizontal straps between two rails
+     - 2 um every 60.48 um (16 rows), VSS 8 rows above VDD
+   * - Metal1
+     - Cell rails, joined to each TopMetal1 strap by a 4-cut stack
+     - 0.44 um on every row
+
+The Metal5 straps over the logic tie the TopMetal1 straps sideways, as the
+macro grid does over the macros. Without them the macro columns sat about
+1.2 mV above the west logic, and the cell rails at the west ends of the macro
+rows carried the difference. They cover 6.6% of Metal5, and the rail stacks
+are 4 cuts wide so that they leave the Metal2 and Metal4 tracks under the
+straps free.
+
 Static IR drop must stay within 2% per rail at 1.25 times peak power. Drop is
 linear in current, so the limit at the workload's peak power is 2% / 1.25 =
 1.6%, which is the sign-off limit.
