@@ -3,7 +3,7 @@ Runs
 
 One row per layout run that reached a stage. Verification runs have their own
 records (``mutants-01.rst``). ``signoff.csv`` is written by the sign-off
-itself (``make signoff SIGNOFF_FLAGS=--record``), from run release-01, and
+itself (``make signoff SIGNOFF_FLAGS=--record``), from run release-02, and
 ``em-ir.txt`` by ``make check-em`` on the same run. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before the clock
 tree the clocks are ideal. Area is the standard-cell area without the macros.
@@ -91,3 +91,13 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 0
      - 1,145,598
      - ``release-01.rst``
+   * - release-02
+     - 6417b33
+     - GDS, whole sign-off from a clean checkout, SIGNOFF PASS
+     - +0.753 at sign-off
+     - 0
+     - +0.071 at sign-off
+     - 0
+     - 0
+     - 1,142,845
+     - ``release-02.rst``
