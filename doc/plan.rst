@@ -211,7 +211,7 @@ of a bits and b fraction bits, so a 16-bit Q2.14 value v stands for v / 2^14.
      - 36
      - Saturating after every add
 
-Two helper operations are used below. rnd(v, s) = (v + 2^(s-1)) >> s with an
+Two operations are used below. rnd(v, s) = (v + 2^(s-1)) >> s with an
 arithmetic shift, which rounds half up. satK(v) clamps v to the range of a
 K-bit signed number. Complex values are written (I, Q).
 
