@@ -28,7 +28,7 @@ ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan ch
 SIGNOFF_FLAGS ?=
 signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) check-em EM_SIGNOFF_DIR=build/signoff/cma_top
+	$(MAKE) -k check-em check-rail-model check-rail-model-bad EM_SIGNOFF_DIR=build/signoff/cma_top
 	$(MAKE) check-clock-trunk check-scan check-reset-x check-floorplan
 
 # Hand-off views of the routed block

@@ -78,3 +78,20 @@ check-em-bad:
 	@grep -h "^FAIL " $(EM_BAD_DIR)/report.txt
 	@grep -q "^FAIL VDD Metal1 at" $(EM_BAD_DIR)/check_em.log || { echo "FAIL the overloaded rail was not the fault found"; exit 1; }
 	@echo "PASS the current density check failed the overloaded rail, as expected"
+
+# Rail currents from the cells' own currents, which stands in for the solver's
+# Metal1 rail pieces whose currents do not balance at their ends
+RAIL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CHECK_RAIL = python3 scripts/check_rail_model.py $(EM_DEF) $(RAIL_LEF) $(EM_SIGNOFF_DIR)/power/instances.tsv
+.PHONY: check-rail-model check-rail-model-bad
+check-rail-model:
+	@mkdir -p $(CHECK_DIR)/rail
+	@$(CHECK_RAIL) > $(CHECK_DIR)/rail/report.txt; status=$$?; cat $(CHECK_DIR)/rail/report.txt; exit $$status
+
+# Four times the workload's current, which must fail
+check-rail-model-bad:
+	@if RAIL_EXTRA_SCALE=4 $(CHECK_RAIL) > $(CHECK_DIR)/rail-bad.log 2>&1; then \
+	  echo "FAIL the rail model passed four times the workload's current"; exit 1; \
+	fi
+	@grep -h "sections over\|^FAIL" $(CHECK_DIR)/rail-bad.log
+	@echo "PASS the rail model failed four times the workload's current, as expected"
