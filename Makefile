@@ -28,8 +28,8 @@ ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan ch
 SIGNOFF_FLAGS ?=
 signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) -k check-em check-rail-model check-rail-model-bad EM_SIGNOFF_DIR=build/signoff/cma_top
-	$(MAKE) check-clock-trunk check-scan check-reset-x check-floorplan
+	$(MAKE) -k check-em check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
+	    check-floorplan EM_SIGNOFF_DIR=build/signoff/cma_top
 
 # Hand-off views of the routed block
 # Each corner's timing view is written in a session of its own.
