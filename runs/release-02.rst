@@ -105,9 +105,24 @@ path, and no cell there draws that much (the largest draws 73 uA). The rail
 pieces beside them and the nearest via stack carry a few microamperes. These
 readings look like artifacts of the solver's output rather than current in
 the rail, but that is a reading of the file, not a proof, so the check keeps
-failing and the item stays open. A rail model of the project's own, from the
-cells' currents and the positions of the rail via stacks, would stand in for
-these pieces; it is not written yet.
+failing and the item stays open.
+
+The project's rail model (``make check-rail-model``, commit c915396) stands
+in for these pieces. It hangs each cell's workload current, from the
+sign-off's ``power/instances.tsv``, on its two rails and splits it between the
+nearest via stacks on each side, which it takes as equal in potential. Run
+on this layout afterwards, it gives:
+
+.. code-block:: text
+
+   VDD  Metal1 rail  worst at (1100.08 1345.68)  0.0762 mA  0.1731 mA/um  limit 0.3500  margin 50.6%  sections over: 0
+   VSS  Metal1 rail  worst at (1570.08 1372.14)  0.0712 mA  0.1619 mA/um  limit 0.3500  margin 53.7%  sections over: 0
+   PASS every rail section carries its cells' current within the limit
+
+With four times the workload's current it fails, 60 sections over on each
+net (``make check-rail-model-bad``). The model leaves out current that flows
+along a rail between two straps at different potentials, which the Metal5
+straps over the logic now keep small.
 
 Clock trunk. Two pieces narrower than double width remain, on
 ``clknet_1_0_0__000789_`` and ``clknet_7_5_0_clk_band_stage2``, where trunk
