@@ -31,7 +31,7 @@ Views
    * - Pin file
      - ``flow/cma_top.pins``
    * - IR drop and current density at peak load
-     - ``runs/em-ir.txt``
+     - ``runs/em-ir.txt``, ``runs/rail-model.txt``
 
 The Liberty views are written one corner to a session, since a session with
 both corners loaded gives the fast view the slow clock-to-output and hides
