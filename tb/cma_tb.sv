@@ -1251,39 +1251,38 @@ module cma_tb;
   endtask
 
   // Tests
-  task automatic test_workload();
+  // Run equal blocks at the nominal spacing, returning whether all finished
+  task automatic run_steady(int length, int count, int mu_w, int mu_c, real watchdog, output bit finished);
     frame_t frames[$];
-    watchdog_ns = 1.6e6 * (period_ns / 7.272);
+    watchdog_ns = watchdog * (period_ns / 7.272);
     set_stimulus(STIM_SOURCES);
-    configure(make_frame(256, 3'b111, 10, 5, 'h2000));
-    for (int i = 0; i < 8; i++)
+    configure(make_frame(length, 3'b111, mu_w, mu_c, 'h2000));
+    for (int i = 0; i < count; i++)
       frames.push_back(pending);
     run_blocks(frames, SLOT);
     end_checks();
-    if (blocks_finished != 8)
-      fail($sformatf("%0d of 8 blocks finished", blocks_finished));
-    else
+    finished = blocks_finished == count;
+    if (!finished)
+      fail($sformatf("%0d of %0d blocks finished", blocks_finished, count));
+  endtask
+
+  task automatic test_workload();
+    bit finished;
+    run_steady(256, 8, 10, 5, 1.6e6, finished);
+    if (finished)
       report_throughput(1, 7, 1'b1);
   endtask
 
   task automatic test_short();
-    frame_t frames[$];
-    watchdog_ns = 0.6e6 * (period_ns / 7.272);
-    set_stimulus(STIM_SOURCES);
-    configure(make_frame(64, 3'b111, 9, 4, 'h2000));
-    for (int i = 0; i < 10; i++)
-      frames.push_back(pending);
-    run_blocks(frames, SLOT);
-    end_checks();
-    if (blocks_finished != 10) begin
-      fail($sformatf("%0d of 10 blocks finished", blocks_finished));
-    end else begin
-      report_throughput(1, 9, 1'b0);
-      if (latency_checked == 0)
-        fail("no block of the short run was held to the latency target");
-      else
-        $display("FIGURE latency_margin_n64_cycles %0d", latency_margin_min);
-    end
+    bit finished;
+    run_steady(64, 10, 9, 4, 0.6e6, finished);
+    if (!finished)
+      return;
+    report_throughput(1, 9, 1'b0);
+    if (latency_checked == 0)
+      fail("no block of the short run was held to the latency target");
+    else
+      $display("FIGURE latency_margin_n64_cycles %0d", latency_margin_min);
   endtask
 
   task automatic test_length();
