@@ -64,10 +64,11 @@ name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# Sustained throughput of the workload run, cycles per four-branch sample
+# Sustained throughput of the workload run, cycles per four-branch sample,
+# with two processing elements per stage
 [[goal]]
 figure = "bench_cycles_per_sample"
-max = 48
+max = 72
 
 # Last residual sample within three block periods plus 64 cycles
 [[goal]]
