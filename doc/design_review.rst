@@ -6,7 +6,10 @@ requirements alone and working concrete cases through it. Each finding below
 has a failing case, and the plan and the specification were changed as stated.
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers it. Findings R1 to R5 come from a second review of the plan, after the
-specification was first written.
+specification was first written. Findings 10 to 23 come from the review of the
+change from three PEs per stage to two (P = 2), read against the requirements
+and the revised specification, with the slots, bank timing, latency, special
+cases, floorplan and size worked through again.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +26,11 @@ specification was first written.
        takes 48 N + d cycles per block against a block period of 48 N, falls
        behind and overruns.
      - High
-     - Adapt slot 30 and apply slot 16 cycles (A + B = 46). PE 0 owns c_0 and
-       c_3.
+     - Adapt slot 30 and apply slot 16 cycles at P = 3. At P = 2 the sample
+       slot is 72 cycles, the adapt slot 44 and the apply slot 24, of which
+       each PE uses 20. PE 0 owns c_0 and c_1, PE 1 owns c_2 and c_3.
      - ``workload`` (N = 256) and ``short`` (N = 64), each over at least 8
-       blocks, with ``cycles_per_sample`` at most 48 and
+       blocks, with ``cycles_per_sample`` at most 72 and
        ``latency_margin_cycles`` at least 0
    * - 2
      - A change of block length from 256 to 64 in mid-stream. The short block
@@ -87,13 +91,16 @@ specification was first written.
        adapt loop, which then does not fit at L = 2.
      - Medium
      - The producer writes one copy of its output register per PE, with no
-       extra stage, and the multiplier is a single register stage.
+       extra stage, and the multiplier is a single register stage. At P = 2
+       the loop takes 36 of the 44 adapt cycles at L = 1, and 40 at L = 2.
      - Synthesis timing of the multiplier path, and the assertion in
        ``pe`` that each update lands before the next filter starts
    * - 9
      - P = 2. The adapt loop needs 36 cycles against an adapt slot of 32.
-     - Medium
-     - P is fixed at 3.
+     - Withdrawn
+     - Wrong case. It held the adapt slot at 32 cycles, while at P = 2 the
+       sample slot grows to 72 cycles and the adapt slot grows with it. P is
+       now 2 (findings 10 to 23).
      - The slot tables of the specification
    * - R1
      - Re-enabling a stage emptied both of its banks. A block already written
@@ -138,6 +145,120 @@ specification was first written.
        ``power_to_ns``.
      - Sign-off power and IR with that window, and the current density
        report
+   * - 10
+     - Outline at P = 2. A core of 2,180 x 1,490 um is 1.46:1, and a stack of
+       three bands of 463 um over a 100 um I/O band cannot meet both 52% and
+       1.4:1.
+     - Medium
+     - The die, not the core, has the 1.4:1 aspect, and the floorplan script
+       derives the outline from the netlist at 52% (3.25 mm2 of core by the
+       estimate).
+     - Floorplan check of aspect and starting utilization, and the outline in
+       ``runs/freeze.rst``
+   * - 11
+     - Rows 1, 8 and 9 of this table still quoted 48 cycles, 28 of 30 and c_0
+       with c_3 on PE 0. A testbench written from row 1 expects 48 cycles per
+       sample and fails against input every 72 cycles.
+     - Medium
+     - Rows 1, 8 and 9 carry the P = 2 figures. The specification states that
+       the requirements' 32-cycle adapt slot is the adapt share at P = 3.
+     - ``workload``, ``cycles_per_sample`` at most 72
+   * - 12
+     - A PE of about 97,000 um2 confined to the half of the strip that faces
+       one macro stands at about 75% before the clock tree, which repeats
+       finding 5.
+     - Low
+     - No PE is confined to part of a strip. Any placement guide for a PE is
+       sized for 65% at most.
+     - Floorplan check of every stage region, and the placed layout picture
+   * - 13
+     - The opening quoted only the requirements' 32,000 cells against the
+       plan's 49,000, and the size table missed 1,200 to 1,600 cells of port
+       registers.
+     - Low
+     - The specification gives both figures, and its size table has a row for
+       the port registers and the flat run.
+     - ``runs/synth-02.rst``, with its table by unit
+   * - 14
+     - y in the apply slot. Read as one y register per PE, the combiner's
+       y(n) in cycle 14 would replace y(n-1) while the canceller of sample n-1
+       still uses it (cycles 15 to 19), so residuals and coefficients would mix
+       two samples.
+     - High
+     - The combiner forms y(n) into a holding register and copies it into the
+       PEs' y registers in cycle 11 of the next slot, so the canceller reads
+       y(n-1) throughout. The specification now says so.
+     - Every run compares each captured and residual sample with the model
+       (``workload``, ``random``)
+   * - 15
+     - The requirements give a 32-cycle adapt slot, and the loop at P = 2 takes
+       36 cycles.
+     - Medium
+     - The specification reads the 32 cycles as the adapt share at P = 3 and
+       gives the reason for 44 at P = 2: it covers the loop at L = 1 and L = 2,
+       the apply pass needs 20 of its 24 cycles, and 4 cycles per sample are
+       left for d.
+     - Slot tables, the assertion in ``pe``, and ``workload``
+   * - 16
+     - SRAM hold. With the macro clock only 0.7 ns early, ``A_DIN`` (1.06 ns of
+       hold at the slow corner) misses by about 0.07 ns before OCV against the
+       flip-flop's clock-to-output.
+     - Medium
+     - The specification no longer claims hold without delay cells. The skew
+       covers most of the hold and the hold repair the rest.
+     - Sign-off hold at the slow and fast corners, and the hold buffers in the
+       run record
+   * - 17
+     - The grid table gave two 26 um Metal5 straps per net in the north
+       margin, which need about 106 um against a margin of 75.6 um.
+     - Medium
+     - The grid has one 26 um strap per net there (the second fell outside the
+       die). The table and the power grid script now say one.
+     - Sign-off IR drop and ``make check-em`` on the north straps
+   * - 18
+     - After a core reset alone the core must ask the ring for a transfer, but
+       the plan named no signal for it. With the ring idle and no later load,
+       the core would discard input for ever.
+     - Medium
+     - The core's refresh request is set by its reset and crosses into
+       ``ring_clk`` through a two-stage synchronizer, and the ring answers
+       with a transfer of its current settings. The specification now says so.
+     - ``core_reset``, which runs blocks after each reset with no ring load
+   * - 19
+     - If the status words reset with the core, a core reset while the ring
+       captures them gives the ring a mix of old and reset values.
+     - Low
+     - The status words have no reset and are written only at a capture, as
+       the configuration words. The specification now says so.
+     - ``core_reset`` and ``ring_reset``, which read the status after each
+       reset
+   * - 20
+     - A disabled stage has its tap line gated, so x(n-1) cannot be forwarded
+       from it in apply slot n.
+     - Low
+     - A disabled stage reads sample n-1 again from its bank and forwards it
+       from the read register in cycle 22. The specification now says so.
+     - ``enable``
+   * - 21
+     - The adapt slot table gave overlapping cycle ranges, whose counts did not
+       add to the stated 36.
+     - Low
+     - Inclusive ranges of 0 to 14, 15 to 20 and 21 to 35 at L = 1, with
+       14 + L, 4 + 2 L and 14 + L cycles.
+     - The assertion in ``pe`` and ``workload``
+   * - 22
+     - The accumulator bound took 24 products of 2^31, which exceeds 2^35.
+     - Low
+     - A signed 16 x 16 product is at most 2^30, each PE sums 12 and the
+       combiner two PEs, at most 1.5 x 2^34.
+     - ``saturation``, which drives full-scale inputs and reaches every
+       saturation point
+   * - 23
+     - Read per square micron of cut, the via current limits would be 28
+       (Via1 to Via4) and 5.7 (TopVia1) times lower.
+     - Low
+     - Not taken, for the reason given below.
+     - ``make check-em``
 
 One further finding was checked and not taken. It read the current limits of
 the cut layers in the technology LEF as per square micron, which would make

@@ -120,10 +120,11 @@ Sample input
 ------------
 
 A sample is offered by holding ``in_strobe`` high for one cycle with the
-sample on ``in_sample``. The nominal spacing is one sample every 48 cycles.
+sample on ``in_sample``. The nominal spacing is one sample every 72 cycles
+(1.91 Msps at 137.5 MHz).
 The core accepts strobes as close as one per cycle, but a stage takes
 (A + B) N + d cycles per block, so sustained input faster than one sample per
-48 cycles eventually overruns (see Outcomes).
+72 cycles eventually overruns (see Outcomes).
 
 Samples are grouped into blocks of ``N`` consecutive accepted samples, where
 ``N`` is the block length in force when the block's first sample is accepted.
@@ -134,9 +135,9 @@ Outputs
 -------
 
 Each stage processes a block in an adapt pass and an apply pass. During the
-apply pass it emits one captured sample per 16 cycles on its capture port, in
+apply pass it emits one captured sample per 24 cycles on its capture port, in
 sample order, with its valid high for one cycle. Stage 3's residual leaves on
-``res_data`` with ``res_valid``, one sample per 16 cycles during its apply
+``res_data`` with ``res_valid``, one sample per 24 cycles during its apply
 pass. The data ports hold their last value between valids. Every output is
 registered and is 0 after reset.
 
@@ -147,9 +148,9 @@ settings disable emits no captured samples for that block and passes the block
 on unchanged.
 
 Timing. The last residual of a block leaves on ``res_valid`` at most
-3 x 48 x N + 64 cycles after the ``in_strobe`` of the block's last sample, for
-every block whose samples arrived at least 48 cycles apart. At the nominal
-spacing the residual samples leave at an average of 48 cycles per sample.
+3 x 72 x N + 64 cycles after the ``in_strobe`` of the block's last sample, for
+every block whose samples arrived at least 72 cycles apart. At the nominal
+spacing the residual samples leave at an average of 72 cycles per sample.
 
 Configuration ring
 ------------------
@@ -303,7 +304,7 @@ Outcomes where requests meet
      - Ignored and counted, since the core waits for its configuration
    * - ``in_strobe`` after the post-reset transfer is captured
      - Accepted, starts a block
-   * - Strobes closer than 48 cycles
+   * - Strobes closer than 72 cycles
      - Accepted. A block whose first sample finds no empty bank at stage 1 is
        discarded whole (all ``N`` strobes counted), overrun bit 0 is set, and
        the blocks already held are processed normally

@@ -11,8 +11,10 @@ coefficient per branch.
 
 The block is one flat level, ``cma_top``, in IHP SG13G2. The core clock
 ``clk`` runs at 137.5 MHz (7.272 ns) and the configuration ring runs on its own
-20 MHz clock ``ring_clk``. The design holds about 32,000 placed cells and 12
-single-port SRAM macros (``RM_IHPSG13_1P_256x48_c2_bm_bist``).
+20 MHz clock ``ring_clk``. It holds 12 single-port SRAM macros
+(``RM_IHPSG13_1P_256x48_c2_bm_bist``) and, by the plan's estimate, about
+49,000 cells after synthesis, against the about 32,000 placed cells that the
+requirements give. The Size section has the measured figures.
 
 The processing element follows "FPGA Implementation of an MUD Based on Cascade
 Filters for a WCDMA System" (Section 3, Figure 6): two real multipliers shared
@@ -33,16 +35,16 @@ Parameters
      - Value
      - Meaning
    * - ``P``
-     - 3
+     - 2
      - Processing elements (PEs) per stage
    * - ``S``
-     - 48 cycles
-     - Sample slot, one four-branch input sample per slot (2.86 Msps)
+     - 72 cycles
+     - Sample slot, one four-branch input sample per slot (1.91 Msps)
    * - ``A``
-     - 30 cycles
+     - 44 cycles
      - Adapt slot per sample
    * - ``B``
-     - 16 cycles
+     - 24 cycles
      - Apply slot per sample
    * - ``N``
      - 64 to 256
@@ -51,9 +53,14 @@ Parameters
      - 1
      - Multiplier pipeline depth
 
-The requirements accept ``P`` of 2 or 3. At ``P`` = 2 the adapt loop needs
-36 cycles against an adapt slot of 32, so ``P`` is fixed at 3 in
-``rtl/cma_pkg.sv``.
+The requirements accept ``P`` from 2 to 3. The first synthesis at ``P`` = 3
+(run synth-01) measured 60,678 cells, about twice the requirements' 32,000, so
+``P`` is set to 2, the value that comes nearest that size, in
+``rtl/cma_pkg.sv``. The sample slot then grows from 48 to 72 cycles and the
+adapt and apply slots grow with it. The requirements' 32-cycle adapt slot is
+the adapt share of the 48-cycle slot at ``P`` = 3. At ``P`` = 2 the adapt pass
+gets 44 of the 72 cycles and the apply pass 24, which leaves 4 cycles per
+sample for pipeline fill, drain and bank turnaround.
 
 Data flow
 ---------
@@ -77,13 +84,17 @@ passes while the next block fills the other bank.
 The tap line is cleared at the start of each pass, so both passes see the block
 with an empty history. A stage is busy with one block for (A + B) N + d
 cycles, where d covers pipeline fill, drain and bank turnaround and must stay
-below 2N. CMA weights and canceller coefficients carry over from block to
+below 4N, so that the stage keeps up with input that arrives every S N = 72 N
+cycles. The sequencer gives d = 32 (a 4-cycle first read, one apply slot of
+24 for the last canceller, 3 cycles of drain and the cycle in which it takes
+the bank), so a block occupies a stage for 68 N + 32 cycles. CMA weights and canceller coefficients carry over from block to
 block.
 
 Latency. A block's last residual sample leaves on ``res_data`` within
 3 S N + 64 cycles of its last input sample. The three stages take
-3 (46 N + d), so the margin is 6 N + 64 - 3 d less the port registers, which
-is 448 - 3 d cycles at N = 64. The target applies to every processed block
+3 (68 N + d), so the margin is 12 N + 64 - 3 d less the port registers and
+the bank handover, which is 832 - 3 d cycles at N = 64 and 3,136 - 3 d at
+N = 256. The target applies to every processed block
 whose samples arrived at least ``S`` cycles apart.
 
 Units
@@ -101,7 +112,7 @@ Units
        configuration crossing, reset synchronizers
    * - ``cma_stage``
      - 3
-     - Bank control, four SRAM wrappers, tap line, three PEs, combiner, stage
+     - Bank control, four SRAM wrappers, tap line, two PEs, combiner, stage
        sequencer
    * - ``bank_ctrl``
      - 3
@@ -113,13 +124,14 @@ Units
        and the bit mask all ones
    * - ``tap_line``
      - 3
-     - x(n), x(n-1), x(n-2) of four branches, cleared at the start of each pass
+     - x(n), x(n-1), x(n-2) of four branches (288 flip-flops), cleared at the
+       start of each pass
    * - ``pe``
-     - 9
+     - 6
      - Two 16 x 16 signed multipliers, operand select, accumulate and saturate,
        the weights and coefficients that the PE owns
    * - ``mult16``
-     - 18
+     - 12
      - Single-cycle signed multiplier
    * - ``pe_combine``
      - 3
@@ -138,12 +150,18 @@ Units
      - many
      - Wrappers of ``sg13g2_slgcp_1`` and of synchronizer flip-flops
 
-PE k holds the four weights of tap delay k, one per branch, and reads only its
-own column x_b(n-k) of the tap line. PE 0 owns the canceller coefficients c_0
-and c_3, PE 1 owns c_1 and PE 2 owns c_2. Values that every PE needs (the
-error, y, the step exponents) are written by their producer into a separate
-copy of the output register for each PE. No register then drives more than one
-PE, and the copies add no pipeline stage.
+Each PE owns one pair of branches. PE 0 holds the six weights of branches 0
+and 1 (three tap delays each) and the canceller coefficients c_0 and c_1, and
+PE 1 those of branches 2 and 3 with c_2 and c_3. A PE reads only its own two
+branches of the tap line, the same pair that one macro of a bank holds, so
+every tap line register drives one PE. Values that both PEs need (the error e
+and y) are written by their producer into a separate copy of the output
+register for each PE, and the step exponents are held by the sequencer in one
+copy per PE. No register then drives more than one PE, and the copies add no
+pipeline stage.
+
+Within a PE the six weights are taken in the order branch, then tap delay:
+index j = 3 b' + k for the PE's first (b' = 0) and second (b' = 1) branch.
 
 Stage connections
 ~~~~~~~~~~~~~~~~~
@@ -222,9 +240,10 @@ Filter, in both passes, over branches b = 0..3 and tap delays k = 0..2::
     y     = sat16( rnd(acc, 15) )
 
 The history x(n-1) and x(n-2) is zero for the first two samples of each pass.
-The sum has 24 products of at most 2^31 in magnitude, so the 36-bit
-accumulator cannot saturate and the order of the adds does not change the
-result.
+A 16 x 16 signed product is at most 2^30 in magnitude. Each PE sums 12
+products (at most 1.5 x 2^33) and the combiner adds the two PEs' sums (at most
+1.5 x 2^34), so no 36-bit accumulator can saturate and the order of the adds
+does not change the result.
 
 CMA error and weight update, adapt pass only::
 
@@ -267,46 +286,66 @@ Processing element and slot schedule
 A complex product takes two cycles on a PE's two multipliers. Each multiplier
 is a single register stage, so L = 1.
 
-.. list-table:: Adapt slot, 30 cycles
+.. list-table:: Adapt slot, 44 cycles
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Operand fetch, four complex taps per PE, multiply, accumulate, combine
+     - Slot cycles at L = 1
+   * - Operand fetch, six complex taps per PE, multiply, accumulate, combine
        across PEs
-     - 11 + L
+     - 14 + L
+     - 0 to 14
    * - pw and m on PE 0, then e, shifted by mu_w when it is applied
      - 4 + 2 L
-   * - Weight update, four complex products per PE, saturating add into the
+     - 15 to 20
+   * - Weight update, six complex products per PE, saturating add into the
        weight
-     - 9 + L
-   * - Total at L = 1
-     - 28
+     - 14 + L
+     - 21 to 35
+   * - Total
+     - 32 + 4 L
+     - 36 at L = 1
+   * - Read of the next sample and tap line shift
+     -
+     - 40 to 43
 
-.. list-table:: Apply slot, 16 cycles
+.. list-table:: Apply slot, 24 cycles
    :header-rows: 1
 
    * - Work per sample
      - PE 0
      - PE 1
-     - PE 2
-   * - Filter, four complex taps
-     - 8
-     - 8
-     - 8
+   * - Filter, six complex taps
+     - 12
+     - 12
    * - Canceller replica and update, 4 cycles per coefficient
      - 8
-     - 4
-     - 4
+     - 8
    * - Total
-     - 16
-     - 12
-     - 12
+     - 20
+     - 20
 
-The apply pass is software-pipelined, so the canceller of sample n overlaps
-the filter of sample n+1. The canceller recurrence (replica, subtract, update,
-add) closes within 16 cycles. An assertion in ``pe`` fails if a weight
-update of sample n is still pending when the filter of sample n+1 starts.
+The slot ranges are inclusive. The adapt pass gets 44 cycles because that
+covers the loop at L = 1 (36) and at L = 2 (40), and the apply pass gets 24
+for its 20 cycles of work, so A + B = 68 leaves 4 cycles per sample for d.
+
+In the apply slot the filter of sample n takes the multipliers in cycles 0 to
+11 and the canceller of sample n-1 in cycles 12 to 19, so the pass is
+software-pipelined. The canceller needs y(n-1) and x(n-1). The combiner
+forms y(n) in cycle 14 into a holding register and copies it into each PE's y
+register in cycle 11 of the next slot, so the canceller of sample n-1 reads
+y(n-1) throughout cycles 12 to 19 while y(n) is being formed. x(n-1) is still
+in the tap line.
+The replica and residual of each coefficient are formed in cycles 12 to 15,
+the updates in cycles 16 to 19, and the new coefficient is written by
+cycle 22. Its recurrence (replica, subtract, update, add) therefore closes
+within one apply slot. The residual leaves for the next stage in cycle 22.
+
+With a two-stage multiplier (L = 2) the adapt loop would take 40 of the 44
+cycles, so a second multiplier stage still fits if timing ever needs it. An
+assertion in ``pe`` fails if a weight update of sample n is still pending when
+the filter of sample n+1 starts.
 
 Memories and banks
 ------------------
@@ -325,9 +364,10 @@ At the slow corner the macro's clock-to-output is 5.32 ns and it needs 1.08 to
 1.25 ns of hold on ``A_DIN`` and 0.85 ns on ``A_ADDR``. Read data is captured
 in a register with no logic in front of it, and every macro input is driven
 from a register. The macro clock pins are clocked about 0.9 ns ahead of the
-surrounding registers. That meets the input hold without delay cells and adds
-the same margin to the read path, while the write setup keeps several
-nanoseconds.
+surrounding registers. That covers most of the input hold and adds the same
+margin to the read path, while the write setup keeps several nanoseconds. The
+hold repair covers what the skew leaves at the lower end of its range, and the
+sign-off checks hold at the slow and fast corners.
 
 Configuration and block tags
 ----------------------------
@@ -361,7 +401,9 @@ Special cases
 Stage disabled. A block whose tag disables a stage passes through it unchanged
 on the same schedule as a processed block, with the stage's PEs, combiner and
 tap line gated. Bank control, SRAMs and write path keep running, so stages
-downstream keep their timing. The next block whose tag enables the stage
+downstream keep their timing. In apply slot n the disabled stage reads sample
+n-1 again from its bank and forwards it from the read register in cycle 22,
+where a residual would leave. The next block whose tag enables the stage
 starts from the initial weights and zero coefficients. No block is discarded
 when a stage is disabled or enabled.
 
@@ -414,13 +456,17 @@ reset during a transfer cannot change them. The core captures them when its
 synchronized request is high and its acknowledge low, raises acknowledge, and
 lowers it once the request has fallen. With each capture the core also takes a
 snapshot of its status into held words that the ring captures when it sees the
-acknowledge rise.
+acknowledge rise. Like the configuration words, the status words have no reset
+and are written only at a capture, so a core reset cannot change them while
+the ring takes them.
 
 Reset of the core alone (``rst_n``). The core's banks, pipelines, weights,
 coefficients, status and pending settings return to their reset state, and
-every block in flight is lost. After the reset the core asks the ring for one
-transfer of the current configuration and ignores ``in_strobe`` (counting each
-strobe as discarded) until that transfer has been captured. The first block
+every block in flight is lost. The core's refresh request is set by the reset
+and crosses into ``ring_clk`` through a two-stage synchronizer, and the ring
+answers it with one transfer of its current configuration, after its own reset
+if that is asserted too. Until that transfer has been captured the core
+ignores ``in_strobe`` and counts each strobe as discarded. The first block
 therefore always runs with the ring's settings.
 
 Reset of the ring alone (``ring_rst_n``). The ring's shift register,
@@ -459,33 +505,37 @@ the captured and residual buses down to the south edge, the clock trunk and the
 ring logic. A band about 100 um high along the south edge holds the port
 registers beside their pins.
 
-.. list-table:: Sizes from the synthesized netlist (run place-01)
+.. list-table:: Sizes estimated for P = 2, before the first synthesis
    :header-rows: 1
 
    * - Region
      - Size (um)
    * - Die
-     - 2,322.72 x 1,659.42
+     - 2,204.64 x 1,576.26
    * - Core
-     - 2,302.56 x 1,572.48, from (10.08, 11.34)
+     - 2,184.48 x 1,489.32, from (10.08, 11.34)
    * - Macro row, two macros and their channel
      - 1,233.28 x 118.8
    * - South I/O band
-     - 2,302.56 x 98.28
+     - 2,184.48 x 98.28
    * - Stage band, each
-     - 2,302.56 x 491.4
+     - 2,184.48 x 461.16
    * - West channel
-     - 200 x 1,474.2
+     - 200 x 1,391
    * - North supply margin, outside the core
-     - 2,322.72 x 75.6
+     - 2,204.64 x 75.6
 
-The scan-inserted cells take 1,032,308 um2 and the macros 850,199 um2, so the
-core area is (1,032,308 + 850,199) / 0.52 = 3.62 mm2, which at 1.4:1 gives the
-outline above. The die adds 10.08 um at the west and east edges and 11.34 um
-at the south for the pins, and 75.6 um at the north for the wide supply
-straps that spread the tap current. Each stage band then holds about 340,000
-um2 of cells, 45% to 50% of its free area at placement. The floorplan check
-holds each stage region to 65% at placement.
+The estimate takes 840,000 um2 of scan-inserted cells and the macros'
+850,199 um2, so the core area is (840,000 + 850,199) / 0.52 = 3.25 mm2. The
+die adds 10.08 um at the west and east edges and 11.34 um at the south for the
+pins, and 75.6 um at the north for the wide supply straps that spread the tap
+current, and the die, not the core, has the 1.4:1 aspect. Each stage band then
+holds about 260,000 um2 of cells in about 620,000 um2 (the strip between the
+macro rows and the part west of them), about 42% before the clock tree and
+repair. A PE of about 97,000 um2 would stand at 75% in the part of the strip
+that faces one macro, so no PE is confined there, and any placement guide for
+a PE is sized for 65% at most. The floorplan check holds each stage region to
+65% at placement.
 
 During global placement each stage's cells are drawn into their own band by
 temporary regions, which are removed before legalization. Without them the
@@ -546,8 +596,8 @@ TopMetal1.
      - Vertical straps over the whole core
      - 6 um every 20 um, VSS 10 um east of VDD
    * - Metal5, north margin
-     - Two straps per net, outside the core
-     - 26 um
+     - One strap per net, outside the core
+     - 26 um, VSS 4 um north of VDD
    * - Metal5, over the macros
      - Macro grid across the Metal4 supply pins
      - 3 um every 24 um
@@ -606,23 +656,31 @@ drain understates the current.
 Size
 ----
 
-.. list-table:: Measured at the first synthesis (run synth-01)
+.. list-table:: Cells after synthesis
    :header-rows: 1
 
    * - Unit
-     - Cells
-   * - Multipliers, 18
-     - 19,792
-   * - PEs besides their multipliers, 9
-     - 23,913
-   * - Combiners, bank control, tap lines, sequencers, 3 each
-     - 14,251
-   * - Ring, configuration crossing, framing, port registers
-     - 2,722
-   * - Total after synthesis, 8,405 registers
+     - P = 3, measured (synth-01)
+     - P = 2, estimate
+   * - PEs, multipliers included
+     - 43,705 in 9
+     - about 34,000 in 6
+   * - Combiners
+     - 6,582
+     - about 5,000
+   * - Bank control, tap lines, sequencers, ring, crossing, framing, clock
+       gates
+     - 8,852
+     - about 8,800
+   * - Port registers, and the flat run against the unit-by-unit run
+     - 1,539
+     - about 1,500
+   * - Total after synthesis (flat run)
      - 60,678
+     - about 49,300
 
-The plan estimated 31,000 cells. Its figure for the multipliers holds, but
-operand selection, accumulators, rounding and saturation of the update paths,
-and the per-PE copies of the broadcast values take three times the 8,000
-cells that it gave them. The specification's planned size is 64,000 cells.
+The requirements give about 32,000 placed cells. The design stays above that
+figure at either ``P``, so the specification's planned size follows the
+measured count, and the design is neither padded nor cut. The scan-inserted
+cells are estimated at about 840,000 um2 at ``P`` = 2 (1,032,308 measured at
+``P`` = 3).
