@@ -30,7 +30,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 20.0 -
 set strap_width 26.0
 set north_offset [expr {[lindex $north_band 1] - [microns [[$block getCoreArea] yMin]] + 2.0 + $strap_width / 2}]
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing 4.0 -pitch 60.0 \
-    -offset $north_offset -number_of_straps 2 -allow_out_of_core
+    -offset $north_offset -number_of_straps 1 -allow_out_of_core
 
 # Metal5 ties across the logic
 # The SRAM grid ties the macro columns sideways, so they sit about 1.2 mV
