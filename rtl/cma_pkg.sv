@@ -6,16 +6,16 @@ package cma_pkg;
   localparam int unsigned STAGES = 3;
   localparam int unsigned BRANCHES = 4;
   localparam int unsigned TAPS = 3;
-  localparam int unsigned PES = 3;
+  localparam int unsigned PES = 2;
   localparam int unsigned SAMPLE_BITS = 12;
   localparam int unsigned WORD_BITS = 16;
   localparam int unsigned ACC_BITS = 36;
   localparam int unsigned ADDR_BITS = 8;
 
   // Slot lengths in cycles
-  localparam int unsigned SAMPLE_SLOT = 48;
-  localparam int unsigned ADAPT_SLOT = 30;
-  localparam int unsigned APPLY_SLOT = 16;
+  localparam int unsigned SAMPLE_SLOT = 72;
+  localparam int unsigned ADAPT_SLOT = 44;
+  localparam int unsigned APPLY_SLOT = 24;
 
   // Shortest block, as length minus 1
   localparam logic [7:0] MIN_LEN_M1 = 8'd63;

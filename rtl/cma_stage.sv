@@ -92,7 +92,7 @@ module cma_stage
   logic [PES-1:0]      op_err;
   logic [PES-1:0]      op_quad;
   logic [PES-1:0]      op_first;
-  logic [PES-1:0][1:0] op_index;
+  logic [PES-1:0][2:0] op_index;
   logic [PES-1:0][3:0] mu_w;
   logic [PES-1:0][3:0] mu_c;
   logic                comb_active;
@@ -153,7 +153,6 @@ module cma_stage
   logic [95:0] col0;
   logic [95:0] col1;
   logic [95:0] col2;
-  logic [95:0] held;
 
   tap_line u_tap_line (
     .clk     (clk),
@@ -163,13 +162,12 @@ module cma_stage
     .x_in    (rd_data),
     .col0    (col0),
     .col1    (col1),
-    .col2    (col2),
-    .held    (held)
+    .col2    (col2)
   );
 
   // Processing elements
-  // PE 0 owns the coefficients of branches 0 and 3, PE 1 and PE 2 those of
-  // branches 1 and 2.
+  // Each PE takes x(n), x(n-1) and x(n-2) of its own two branches, in the
+  // order of its weights.
   logic [PES-1:0][35:0] acc_i;
   logic [PES-1:0][35:0] acc_q;
   logic [31:0]          prod_a;
@@ -178,10 +176,9 @@ module cma_stage
   logic [PES-1:0][31:0] e_copy;
   logic [15:0]          m_copy;
   logic [47:0]          res_0;
-  logic [23:0]          res_1;
-  logic [23:0]          res_2;
+  logic [47:0]          res_1;
 
-  pe #(.INDEX(0), .COEFS(2)) u_pe0 (
+  pe #(.INDEX(0)) u_pe0 (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -198,8 +195,7 @@ module cma_stage
     .op_index (op_index[0]),
     .mu_w     (mu_w[0]),
     .mu_c     (mu_c[0]),
-    .x_col    (col0),
-    .x_own    ({held[95:72], held[23:0]}),
+    .x_taps   ({col2[71:48], col1[71:48], col0[71:48], col2[95:72], col1[95:72], col0[95:72]}),
     .y        (y_copy[0]),
     .e        (e_copy[0]),
     .m        (m_copy),
@@ -210,7 +206,7 @@ module cma_stage
     .res      (res_0)
   );
 
-  pe #(.INDEX(1), .COEFS(1)) u_pe1 (
+  pe #(.INDEX(1)) u_pe1 (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -227,8 +223,7 @@ module cma_stage
     .op_index (op_index[1]),
     .mu_w     (mu_w[1]),
     .mu_c     (mu_c[1]),
-    .x_col    (col1),
-    .x_own    (held[71:48]),
+    .x_taps   ({col2[23:0], col1[23:0], col0[23:0], col2[47:24], col1[47:24], col0[47:24]}),
     .y        (y_copy[1]),
     .e        (e_copy[1]),
     .m        (16'd0),
@@ -237,35 +232,6 @@ module cma_stage
     .prod_a   (),
     .prod_b   (),
     .res      (res_1)
-  );
-
-  pe #(.INDEX(2), .COEFS(1)) u_pe2 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .active   (pe_active[2]),
-    .init     (pe_init[2]),
-    .op_filt  (op_filt[2]),
-    .op_upd   (op_upd[2]),
-    .op_canq  (op_canq[2]),
-    .op_canh  (op_canh[2]),
-    .op_pw    (op_pw[2]),
-    .op_err   (op_err[2]),
-    .op_quad  (op_quad[2]),
-    .op_first (op_first[2]),
-    .op_index (op_index[2]),
-    .mu_w     (mu_w[2]),
-    .mu_c     (mu_c[2]),
-    .x_col    (col2),
-    .x_own    (held[47:24]),
-    .y        (y_copy[2]),
-    .e        (e_copy[2]),
-    .m        (16'd0),
-    .acc_i    (acc_i[2]),
-    .acc_q    (acc_q[2]),
-    .prod_a   (),
-    .prod_b   (),
-    .res      (res_2)
   );
 
   // Combiner
@@ -304,7 +270,7 @@ module cma_stage
       dn_valid <= dn_take;
       dn_first <= dn_take && dn_start;
       if (dn_take) begin
-        dn_data <= pass_through ? rd_data : {res_0[47:24], res_1, res_2, res_0[23:0]};
+        dn_data <= pass_through ? rd_data : {res_0, res_1};
       end
     end
   end

@@ -1,8 +1,7 @@
 // Processing element
 
 module pe #(
-  parameter int unsigned INDEX = 0,
-  parameter int unsigned COEFS = 1
+  parameter int unsigned INDEX = 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -17,11 +16,10 @@ module pe #(
   input  logic                  op_err,
   input  logic                  op_quad,
   input  logic                  op_first,
-  input  logic [1:0]            op_index,
+  input  logic [2:0]            op_index,
   input  logic [3:0]            mu_w,
   input  logic [3:0]            mu_c,
-  input  logic [95:0]           x_col,
-  input  logic [COEFS*24-1:0]   x_own,
+  input  logic [5:0][23:0]      x_taps,
   input  logic [31:0]           y,
   input  logic [31:0]           e,
   input  logic [15:0]           m,
@@ -29,7 +27,7 @@ module pe #(
   output logic [35:0]           acc_q,
   output logic [31:0]           prod_a,
   output logic [31:0]           prod_b,
-  output logic [COEFS*24-1:0]   res
+  output logic [47:0]           res
 );
 
   localparam logic signed [15:0] UNIT = 16'sd16384;
@@ -109,15 +107,15 @@ module pe #(
   end
 
   // Weights and coefficients
-  // The four weight pairs rotate through the head, which the filter and the
-  // update read in branch order, so no read select or write decode is needed.
-  logic [3:0][31:0] weight;
+  // The six weight pairs rotate through the head, which the filter and the
+  // update read in tap order, so no read select or write decode is needed.
+  logic [5:0][31:0] weight;
   logic signed [15:0] head_i;
   logic signed [15:0] head_q;
-  logic signed [COEFS-1:0][15:0] c_i;
-  logic signed [COEFS-1:0][15:0] c_q;
-  logic signed [COEFS-1:0][11:0] r_i;
-  logic signed [COEFS-1:0][11:0] r_q;
+  logic signed [1:0][15:0] c_i;
+  logic signed [1:0][15:0] c_q;
+  logic signed [1:0][11:0] r_i;
+  logic signed [1:0][11:0] r_q;
 
   // Select operands
   logic signed [15:0] x_i16;
@@ -133,14 +131,25 @@ module pe #(
   logic [23:0] x_branch;
   logic [0:0] coef_index;
 
-  assign x_branch = x_col[95 - 24*op_index -: 24];
+  always_comb begin
+    case (op_index)
+      3'd0: x_branch = x_taps[0];
+      3'd1: x_branch = x_taps[1];
+      3'd2: x_branch = x_taps[2];
+      3'd3: x_branch = x_taps[3];
+      3'd4: x_branch = x_taps[4];
+      3'd5: x_branch = x_taps[5];
+      default: x_branch = 24'd0;
+    endcase
+  end
+
   assign x_i16 = {x_branch[23:12], 4'd0};
   assign x_q16 = {x_branch[11:0], 4'd0};
   assign y_i = y[31:16];
   assign y_q = y[15:0];
   assign e_i = e[31:16];
   assign e_q = e[15:0];
-  assign coef_index = (COEFS > 1) ? op_index[0] : 1'b0;
+  assign coef_index = op_index[0];
   assign head_i = weight[0][31:16];
   assign head_q = weight[0][15:0];
 
@@ -227,7 +236,7 @@ module pe #(
   assign term = term_a + term_b;
 
   // Accumulate
-  // The sums are bounded by 24 products of at most 2^30, so the 36-bit
+  // The sums are bounded by 12 products of at most 2^30, so the 36-bit
   // accumulators never reach their limits and need no clamp.
   logic signed [35:0] acc_base;
   logic signed [35:0] acc_next;
@@ -244,7 +253,7 @@ module pe #(
     end
   end
 
-  // Residual of an owned branch
+  // Residual of an owned branch, from x(n-1) of the tap line
   logic [23:0] x_res;
   logic signed [11:0] x_part;
   logic signed [15:0] replica;
@@ -253,8 +262,8 @@ module pe #(
   logic [0:0] res_index_2;
   logic signed [32:0] replica_sum;
 
-  assign res_index_2 = (COEFS > 1) ? slot_2 : 1'b0;
-  assign x_res = x_own[(COEFS-1-res_index_2)*24 +: 24];
+  assign res_index_2 = slot_2;
+  assign x_res = res_index_2 ? x_taps[4] : x_taps[1];
   assign x_part = quad_2 ? x_res[11:0] : x_res[23:12];
   assign replica_sum = term + 33'sd65536;
   assign replica = 16'(replica_sum >>> 17);
@@ -262,7 +271,7 @@ module pe #(
   assign residual = (difference > 17'sd2047) ? 12'sd2047 : ((difference < -17'sd2048) ? -12'sd2048 : difference[11:0]);
 
   always_ff @(posedge data_clk) begin
-    for (int j = 0; j < COEFS; j++) begin
+    for (int j = 0; j < 2; j++) begin
       if (canq_2 && res_index_2 == j[0:0] && !quad_2) begin
         r_i[j] <= residual;
       end
@@ -272,9 +281,7 @@ module pe #(
     end
   end
 
-  for (genvar j = 0; j < COEFS; j++) begin : g_res
-    assign res[(COEFS-1-j)*24 +: 24] = {r_i[j], r_q[j]};
-  end
+  assign res = {r_i[0], r_q[0], r_i[1], r_q[1]};
 
   // Round the gradient by its step and update
   logic signed [35:0] grad;
@@ -294,7 +301,7 @@ module pe #(
   assign grad_shifted = grad_scaled >>> step;
   assign grad_plus = grad_shifted + 19'sd1;
   assign grad_rounded = 18'(grad_plus >>> 1);
-  assign coef_index_3 = (COEFS > 1) ? slot_3 : 1'b0;
+  assign coef_index_3 = slot_3;
   assign base = upd_3 ? (quad_3 ? head_q : head_i) : (quad_3 ? c_q[coef_index_3] : c_i[coef_index_3]);
   assign updated = upd_3 ? (19'(base) - 19'(grad_rounded)) : (19'(base) + 19'(grad_rounded));
   assign clamped = (updated > 19'sd32767) ? 16'sh7fff : ((updated < -19'sd32768) ? 16'sh8000 : updated[15:0]);
@@ -304,13 +311,13 @@ module pe #(
   logic rotate_filt;
   logic rotate_upd;
   logic signed [15:0] upd_hold;
-  logic [3:0][31:0] weight_init;
+  logic [5:0][31:0] weight_init;
 
   assign rotate_filt = op_filt && op_quad;
   assign rotate_upd = upd_3 && quad_3;
   assign weight_write = rotate_filt || rotate_upd || init;
   assign coef_write = canh_3 || init;
-  assign weight_init = {96'd0, (INDEX == 0) ? UNIT : 16'sd0, 16'sd0};
+  assign weight_init = {160'd0, (INDEX == 0) ? UNIT : 16'sd0, 16'sd0};
 
   always_ff @(posedge data_clk) begin
     if (upd_3 && !quad_3) begin
@@ -326,8 +333,8 @@ module pe #(
       weight <= weight_init;
     end
     else begin
-      weight[2:0] <= weight[3:1];
-      weight[3] <= rotate_upd ? {upd_hold, clamped} : weight[0];
+      weight[4:0] <= weight[5:1];
+      weight[5] <= rotate_upd ? {upd_hold, clamped} : weight[0];
     end
   end
 
@@ -341,7 +348,7 @@ module pe #(
       c_q <= '0;
     end
     else begin
-      for (int j = 0; j < COEFS; j++) begin
+      for (int j = 0; j < 2; j++) begin
         if (canh_3 && coef_index_3 == j[0:0] && !quad_3) begin
           c_i[j] <= clamped;
         end

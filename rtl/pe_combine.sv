@@ -34,8 +34,8 @@ module pe_combine
   logic signed [15:0] y_i;
   logic signed [15:0] y_q;
 
-  assign sum_i = acc_i[0] + acc_i[1] + acc_i[2] + 36'sd16384;
-  assign sum_q = acc_q[0] + acc_q[1] + acc_q[2] + 36'sd16384;
+  assign sum_i = acc_i[0] + acc_i[1] + 36'sd16384;
+  assign sum_q = acc_q[0] + acc_q[1] + 36'sd16384;
   assign y_i = clamp16(21'(sum_i >>> 15));
   assign y_q = clamp16(21'(sum_q >>> 15));
 

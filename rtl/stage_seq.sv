@@ -25,7 +25,7 @@ module stage_seq
   output logic [PES-1:0]       op_err,
   output logic [PES-1:0]       op_quad,
   output logic [PES-1:0]       op_first,
-  output logic [PES-1:0][1:0]  op_index,
+  output logic [PES-1:0][2:0]  op_index,
   output logic [PES-1:0][3:0]  mu_w,
   output logic [PES-1:0][3:0]  mu_c,
   output logic                 comb_active,
@@ -53,27 +53,29 @@ module stage_seq
   } phase_t;
 
   // Schedule positions within the adapt slot
-  localparam logic [4:0] A_READ = 5'd26;
-  localparam logic [4:0] A_SHIFT = 5'd29;
-  localparam logic [4:0] A_COMBINE = 5'd10;
-  localparam logic [4:0] A_POWER = 5'd11;
-  localparam logic [4:0] A_MODULUS = 5'd13;
-  localparam logic [4:0] A_ERROR = 5'd14;
-  localparam logic [4:0] A_SPREAD = 5'd16;
-  localparam logic [4:0] A_UPDATE = 5'd17;
+  localparam logic [5:0] A_COMBINE = 6'd14;
+  localparam logic [5:0] A_POWER = 6'd15;
+  localparam logic [5:0] A_MODULUS = 6'd17;
+  localparam logic [5:0] A_ERROR = 6'd18;
+  localparam logic [5:0] A_SPREAD = 6'd20;
+  localparam logic [5:0] A_UPDATE = 6'd21;
+  localparam logic [5:0] A_READ = 6'(ADAPT_SLOT - 4);
+  localparam logic [5:0] A_SHIFT = 6'(ADAPT_SLOT - 1);
 
   // Schedule positions within the apply slot
-  localparam logic [4:0] B_COPY = 5'd7;
-  localparam logic [4:0] B_COMBINE = 5'd10;
-  localparam logic [4:0] B_READ = 5'd11;
-  localparam logic [4:0] B_CAPTURE = 5'd12;
-  localparam logic [4:0] B_RESIDUAL = 5'd14;
-  localparam logic [4:0] B_SHIFT = 5'd15;
+  localparam logic [5:0] B_COPY = 6'd11;
+  localparam logic [5:0] B_CANCEL = 6'd12;
+  localparam logic [5:0] B_UPDATE = 6'd16;
+  localparam logic [5:0] B_COMBINE = 6'd14;
+  localparam logic [5:0] B_CAPTURE = 6'd16;
+  localparam logic [5:0] B_READ = 6'(APPLY_SLOT - 5);
+  localparam logic [5:0] B_RESIDUAL = 6'(APPLY_SLOT - 2);
+  localparam logic [5:0] B_SHIFT = 6'(APPLY_SLOT - 1);
 
   // The counters run one cycle ahead of the decoded outputs, which are
   // registered, so the positions above are the cycles seen by the PEs.
   phase_t     phase;
-  logic [4:0] cyc;
+  logic [5:0] cyc;
   logic [8:0] slot;
   logic       enabled;
   logic       reinit;
@@ -82,13 +84,13 @@ module stage_seq
 
   assign len_m1 = block_tag.len_m1;
   assign take = phase == IDLE && bank_full;
-  assign done = phase == DRAIN && cyc == 5'd0;
+  assign done = phase == DRAIN && cyc == 6'd0;
 
   // Step through the passes of one block
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
-      cyc <= 5'd0;
+      cyc <= 6'd0;
       slot <= 9'd0;
       block_tag <= CFG_RESET;
       enabled <= 1'b0;
@@ -114,15 +116,15 @@ module stage_seq
         PRE: begin
           if (cyc == A_SHIFT) begin
             phase <= ADAPT;
-            cyc <= 5'd0;
+            cyc <= 6'd0;
           end
           else begin
-            cyc <= cyc + 5'd1;
+            cyc <= cyc + 6'd1;
           end
         end
         ADAPT: begin
-          if (cyc == 5'd29) begin
-            cyc <= 5'd0;
+          if (cyc == A_SHIFT) begin
+            cyc <= 6'd0;
             if (slot[7:0] == len_m1) begin
               phase <= APPLY;
               slot <= 9'd0;
@@ -133,12 +135,12 @@ module stage_seq
             end
           end
           else begin
-            cyc <= cyc + 5'd1;
+            cyc <= cyc + 6'd1;
           end
         end
         APPLY: begin
-          if (cyc == 5'd15) begin
-            cyc <= 5'd0;
+          if (cyc == B_SHIFT) begin
+            cyc <= 6'd0;
             if (slot == {1'b0, len_m1} + 9'd1) begin
               phase <= DRAIN;
             end
@@ -147,16 +149,16 @@ module stage_seq
             end
           end
           else begin
-            cyc <= cyc + 5'd1;
+            cyc <= cyc + 6'd1;
           end
         end
         default: begin
-          if (cyc == 5'd2) begin
+          if (cyc == 6'd2) begin
             phase <= IDLE;
-            cyc <= 5'd0;
+            cyc <= 6'd0;
           end
           else begin
-            cyc <= cyc + 5'd1;
+            cyc <= cyc + 6'd1;
           end
         end
       endcase
@@ -172,10 +174,9 @@ module stage_seq
   logic in_apply;
   logic filt_cycle;
   logic upd_cycle;
-  logic [2:0] upd_step;
+  logic [3:0] upd_step;
   logic cancel_cycle;
   logic canh_cycle;
-  logic first_coef_cycle;
 
   assign adapt_last = slot[7:0] == len_m1;
   assign apply_filter = slot <= {1'b0, len_m1};
@@ -183,16 +184,15 @@ module stage_seq
   assign in_pre = phase == PRE;
   assign in_adapt = phase == ADAPT;
   assign in_apply = phase == APPLY;
-  assign filt_cycle = enabled && cyc < 5'd8 && (in_adapt || (in_apply && apply_filter));
-  assign upd_step = 3'(cyc - A_UPDATE);
-  assign upd_cycle = enabled && in_adapt && cyc >= A_UPDATE && cyc < A_UPDATE + 5'd8;
-  assign cancel_cycle = enabled && in_apply && apply_cancel && cyc >= 5'd8;
-  assign canh_cycle = cyc >= 5'd12;
-  assign first_coef_cycle = cancel_cycle && cyc[1] == 1'b0;
+  assign filt_cycle = enabled && cyc < 6'd12 && (in_adapt || (in_apply && apply_filter));
+  assign upd_step = 4'(cyc - A_UPDATE);
+  assign upd_cycle = enabled && in_adapt && cyc >= A_UPDATE && cyc < A_UPDATE + 6'd12;
+  assign cancel_cycle = enabled && in_apply && apply_cancel && cyc >= B_CANCEL && cyc < B_UPDATE + 6'd4;
+  assign canh_cycle = cyc >= B_UPDATE;
 
-  logic [1:0] index_next;
+  logic [2:0] index_next;
 
-  assign index_next = upd_cycle ? upd_step[2:1] : (cancel_cycle ? {1'b0, cyc[1]} : cyc[2:1]);
+  assign index_next = upd_cycle ? upd_step[3:1] : (cancel_cycle ? {2'b00, cyc[1]} : cyc[3:1]);
 
   logic       rd_req_next;
   logic [7:0] rd_addr_next;
@@ -221,8 +221,6 @@ module stage_seq
   // The init strobe is high in reset so that the gated weight and
   // coefficient clocks run and their asynchronous reset also acts in a
   // simulation that starts with the reset already low.
-  // PE 0 runs both of its coefficients in the apply slot, the other PEs
-  // only the first half, so that every canceller finishes within 16 cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_req <= 1'b0;
@@ -261,19 +259,19 @@ module stage_seq
 
       op_filt <= {PES{filt_cycle}};
       op_upd <= {PES{upd_cycle}};
-      op_canq <= {first_coef_cycle && !canh_cycle, first_coef_cycle && !canh_cycle, cancel_cycle && !canh_cycle};
-      op_canh <= {first_coef_cycle && canh_cycle, first_coef_cycle && canh_cycle, cancel_cycle && canh_cycle};
-      op_pw <= {2'b00, enabled && in_adapt && cyc == A_POWER};
-      op_err <= {2'b00, enabled && in_adapt && cyc == A_ERROR};
+      op_canq <= {PES{cancel_cycle && !canh_cycle}};
+      op_canh <= {PES{cancel_cycle && canh_cycle}};
+      op_pw <= {1'b0, enabled && in_adapt && cyc == A_POWER};
+      op_err <= {1'b0, enabled && in_adapt && cyc == A_ERROR};
       op_quad <= {PES{upd_cycle ? upd_step[0] : cyc[0]}};
-      op_first <= {PES{cyc < 5'd2}};
+      op_first <= {PES{cyc < 6'd2}};
       op_index <= {PES{index_next}};
 
       comb_active <= enabled && phase != IDLE;
       load_y <= enabled && cyc == A_COMBINE && (in_adapt || (in_apply && apply_filter));
       load_y_direct <= enabled && in_adapt && cyc == A_COMBINE;
       load_y_copies <= enabled && in_apply && apply_cancel && cyc == B_COPY;
-      load_cap <= enabled && in_apply && apply_filter && cyc == B_COMBINE + 5'd1;
+      load_cap <= enabled && in_apply && apply_filter && cyc == B_COMBINE + 6'd1;
       load_m <= enabled && in_adapt && cyc == A_MODULUS;
       load_e <= enabled && in_adapt && cyc == A_SPREAD;
       cap_valid <= enabled && in_apply && apply_filter && cyc == B_CAPTURE;

@@ -8,8 +8,7 @@ module tap_line (
   input  logic [95:0] x_in,
   output logic [95:0] col0,
   output logic [95:0] col1,
-  output logic [95:0] col2,
-  output logic [95:0] held
+  output logic [95:0] col2
 );
 
   logic gclk;
@@ -17,13 +16,10 @@ module tap_line (
   clock_gate u_cg_tap (.clk(clk), .enable(shift), .scan_en(scan_en), .gclk(gclk));
 
   // Shift one sample in, clearing the history at the start of a pass
-  // The held copy repeats col1 for the canceller, so that no column
-  // register drives two PEs.
   always_ff @(posedge gclk) begin
     col0 <= x_in;
     col1 <= clear ? 96'd0 : col0;
     col2 <= clear ? 96'd0 : col1;
-    held <= clear ? 96'd0 : col0;
   end
 
 endmodule
