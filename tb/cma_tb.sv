@@ -5,15 +5,20 @@
 module cma_tb;
   import cma_model_pkg::*;
 
-  localparam int SLOT = 48;
-  localparam int APPLY_SLOT = 16;
+  localparam int SLOT = 72;
+  localparam int ADAPT_SLOT = 44;
+  localparam int APPLY_SLOT = 24;
+  localparam int TURNAROUND = 32;
   localparam int LATENCY_EXTRA = 64;
   localparam int STATUS_WAIT = 10;
   localparam int TRANSFER_RING_CYCLES = 8;
   localparam int CONFIG_WAIT_RING_CYCLES = 40;
   localparam int RESTART_SETTLE = 64;
-  localparam int TURN_FIRST_OFFSET = 14;
-  localparam int TURN_LAST_OFFSET = 26;
+  // Stage 1 frees a bank about 37 cycles after it forms the last y of a block
+  // (rest of that apply slot, one more slot for the last canceller, drain),
+  // less the port registers on both sides. Start the sweep a few cycles early.
+  localparam int TURN_FIRST_OFFSET = 26;
+  localparam int TURN_LAST_OFFSET = 42;
   localparam int ERROR_LIMIT = 20;
   localparam realtime RING_PERIOD = 50.0;
   localparam realtime RING_PHASE = 13.1;
@@ -94,6 +99,11 @@ module cma_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Cycles that a stage holds one block
+  function automatic int block_cycles(int length);
+    return (ADAPT_SLOT + APPLY_SLOT) * length + TURNAROUND;
+  endfunction
 
   // Errors and the end of a run
   int errors = 0;
@@ -1268,14 +1278,14 @@ module cma_tb;
 
   task automatic test_workload();
     bit finished;
-    run_steady(256, 8, 10, 5, 1.6e6, finished);
+    run_steady(256, 8, 10, 5, 2.4e6, finished);
     if (finished)
       report_throughput(1, 7, 1'b1);
   endtask
 
   task automatic test_short();
     bit finished;
-    run_steady(64, 10, 9, 4, 0.6e6, finished);
+    run_steady(64, 10, 9, 4, 0.9e6, finished);
     if (!finished)
       return;
     report_throughput(1, 9, 1'b0);
@@ -1288,7 +1298,7 @@ module cma_tb;
   task automatic test_length();
     frame_t long_frame;
     frame_t short_frame;
-    watchdog_ns = 1.6e6 * (period_ns / 7.272);
+    watchdog_ns = 2.4e6 * (period_ns / 7.272);
     set_stimulus(STIM_SOURCES);
     long_frame = make_frame(256, 3'b111, 10, 5, 'h2000);
     short_frame = make_frame(64, 3'b111, 10, 5, 'h2000);
@@ -1303,7 +1313,7 @@ module cma_tb;
 
   task automatic test_enable();
     frame_t frames[$];
-    watchdog_ns = 0.6e6 * (period_ns / 7.272);
+    watchdog_ns = 0.9e6 * (period_ns / 7.272);
     set_stimulus(STIM_SOURCES);
     configure(make_frame(64, 3'b111, 8, 4, 'h2000));
     frames = '{make_frame(64, 3'b111, 8, 4, 'h2000), make_frame(64, 3'b110, 8, 4, 'h2000),
@@ -1331,7 +1341,7 @@ module cma_tb;
     frame_t third;
     frame_t zero_frame;
     logic [63:0] unused;
-    watchdog_ns = 0.6e6 * (period_ns / 7.272);
+    watchdog_ns = 0.9e6 * (period_ns / 7.272);
     set_stimulus(STIM_RANDOM);
     first = make_frame(64, 3'b111, 10, 5, 'h2000);
     second = make_frame(64, 3'b111, 7, 3, 'h1800);
@@ -1384,7 +1394,7 @@ module cma_tb;
   task automatic test_core_reset();
     frame_t first;
     frame_t second;
-    watchdog_ns = 1.8e6 * (period_ns / 7.272);
+    watchdog_ns = 2.7e6 * (period_ns / 7.272);
     set_stimulus(STIM_SOURCES);
     first = make_frame(64, 3'b111, 9, 6, 'h2400);
     second = make_frame(64, 3'b111, 11, 4, 'h1c00);
@@ -1424,7 +1434,7 @@ module cma_tb;
     frame_t first;
     frame_t second;
     logic [63:0] shifted;
-    watchdog_ns = 2.5e6 * (period_ns / 7.272);
+    watchdog_ns = 5.0e6 * (period_ns / 7.272);
     set_stimulus(STIM_SOURCES);
     first = make_frame(64, 3'b111, 9, 6, 'h2400);
     second = make_frame(64, 3'b111, 11, 4, 'h1c00);
@@ -1510,7 +1520,7 @@ module cma_tb;
     int offset;
     int expected;
     bit discarded;
-    watchdog_ns = 2.0e6 * (period_ns / 7.272);
+    watchdog_ns = 3.0e6 * (period_ns / 7.272);
     set_stimulus(STIM_RANDOM);
     frame = make_frame(64, 3'b111, 9, 5, 'h2000);
     configure(frame);
@@ -1520,7 +1530,9 @@ module cma_tb;
     feed(2 * 64, 1);
     overrun_next = 1'b1;
     feed(64, 1);
-    while (cycle < start + 52 * 64)
+
+    // Wait until stage 1 has released bank A
+    while (cycle < start + 64 + block_cycles(64) + 4 * SLOT)
       @(negedge clk);
     run_blocks('{frame, frame, frame}, SLOT);
     drain();
@@ -1563,7 +1575,7 @@ module cma_tb;
   task automatic test_saturation();
     frame_t frames[$];
     sat_point_t point;
-    watchdog_ns = 0.6e6 * (period_ns / 7.272);
+    watchdog_ns = 0.9e6 * (period_ns / 7.272);
     set_stimulus(STIM_FULL_SCALE);
     frames = '{make_frame(64, 3'b111, 0, 0, 'hffff), make_frame(64, 3'b111, 0, 0, 'hffff),
                make_frame(64, 3'b111, 0, 0, 'h0000), make_frame(64, 3'b111, 1, 15, 'h8000),
@@ -1584,7 +1596,7 @@ module cma_tb;
     frame_t frame;
     int lengths[8];
     int swap;
-    watchdog_ns = 1.6e6 * (period_ns / 7.272);
+    watchdog_ns = 2.4e6 * (period_ns / 7.272);
     set_stimulus(STIM_SOURCES);
 
     // Draw rising lengths from below the minimum up to 256, with one shorter block
