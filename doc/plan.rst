@@ -12,9 +12,9 @@ coefficient per branch.
 The block is one flat level, ``cma_top``, in IHP SG13G2. The core clock
 ``clk`` runs at 137.5 MHz (7.272 ns) and the configuration ring runs on its own
 20 MHz clock ``ring_clk``. It holds 12 single-port SRAM macros
-(``RM_IHPSG13_1P_256x48_c2_bm_bist``) and, by the plan's estimate, about
-49,000 cells after synthesis, against the about 32,000 placed cells that the
-requirements give. The Size section has the measured figures.
+(``RM_IHPSG13_1P_256x48_c2_bm_bist``) and 45,968 cells after synthesis, against
+the about 32,000 placed cells that the requirements give. The Size section
+compares the two.
 
 The processing element follows "FPGA Implementation of an MUD Based on Cascade
 Filters for a WCDMA System" (Section 3, Figure 6): two real multipliers shared
@@ -505,37 +505,36 @@ the captured and residual buses down to the south edge, the clock trunk and the
 ring logic. A band about 100 um high along the south edge holds the port
 registers beside their pins.
 
-.. list-table:: Sizes estimated for P = 2, before the first synthesis
+.. list-table:: Sizes from the synthesized netlist (run synth-02, frozen at 371f819)
    :header-rows: 1
 
    * - Region
      - Size (um)
    * - Die
-     - 2,204.64 x 1,576.26
+     - 2,195.52 x 1,568.70 (3,444,112 um2)
    * - Core
-     - 2,184.48 x 1,489.32, from (10.08, 11.34)
+     - 2,175.36 x 1,481.76, from (10.08, 11.34)
    * - Macro row, two macros and their channel
      - 1,233.28 x 118.8
    * - South I/O band
-     - 2,184.48 x 98.28
+     - 2,175.36 x 98.28
    * - Stage band, each
-     - 2,184.48 x 461.16
+     - 2,175.36 x 461.16
    * - West channel
-     - 200 x 1,391
+     - 200 x 1,383.48
    * - North supply margin, outside the core
-     - 2,204.64 x 75.6
+     - 2,195.52 x 75.6
 
-The estimate takes 840,000 um2 of scan-inserted cells and the macros'
-850,199 um2, so the core area is (840,000 + 850,199) / 0.52 = 3.25 mm2. The
-die adds 10.08 um at the west and east edges and 11.34 um at the south for the
-pins, and 75.6 um at the north for the wide supply straps that spread the tap
-current, and the die, not the core, has the 1.4:1 aspect. Each stage band then
-holds about 260,000 um2 of cells in about 620,000 um2 (the strip between the
-macro rows and the part west of them), about 42% before the clock tree and
-repair. A PE of about 97,000 um2 would stand at 75% in the part of the strip
-that faces one macro, so no PE is confined there, and any placement guide for
-a PE is sized for 65% at most. The floorplan check holds each stage region to
-65% at placement.
+The scan-inserted cells take 825,231 um2 and the macros 850,199 um2, so the
+core area is (825,231 + 850,199) / 0.52 = 3.22 mm2, which gives the outline
+above with the die at 1.4:1. The die adds 10.08 um at the west and east edges
+and 11.34 um at the south for the pins, and 75.6 um at the north for the wide
+supply straps that spread the tap current. Each stage band then holds about
+270,000 um2 of cells in about 620,000 um2 (the strip between the macro rows
+and the part west of them), about 45% at placement. A PE of about 72,000 um2
+would stand at about 54% in the part of the strip that faces one macro, but
+no PE is confined there, and any placement guide for a PE is sized for 65% at
+most. The floorplan check holds each stage region to 65% at placement.
 
 During global placement each stage's cells are drawn into their own band by
 temporary regions, which are removed before legalization. Without them the
@@ -660,27 +659,33 @@ Size
    :header-rows: 1
 
    * - Unit
-     - P = 3, measured (synth-01)
-     - P = 2, estimate
+     - P = 3 (synth-01)
+     - P = 2 (synth-02)
    * - PEs, multipliers included
      - 43,705 in 9
-     - about 34,000 in 6
+     - 31,067 in 6
    * - Combiners
      - 6,582
-     - about 5,000
-   * - Bank control, tap lines, sequencers, ring, crossing, framing, clock
-       gates
-     - 8,852
-     - about 8,800
-   * - Port registers, and the flat run against the unit-by-unit run
-     - 1,539
-     - about 1,500
+     - 4,758
+   * - Bank control, tap lines, sequencers
+     - 7,669
+     - 7,304
+   * - Stage output registers and multiplexers
+     - not listed
+     - 1,377
+   * - Ring, crossing, framing
+     - 1,150
+     - 1,149
    * - Total after synthesis (flat run)
      - 60,678
-     - about 49,300
+     - 45,968
+   * - Registers
+     - 8,405
+     - 7,190
 
-The requirements give about 32,000 placed cells. The design stays above that
-figure at either ``P``, so the specification's planned size follows the
-measured count, and the design is neither padded nor cut. The scan-inserted
-cells are estimated at about 840,000 um2 at ``P`` = 2 (1,032,308 measured at
-``P`` = 3).
+The table by unit comes from a run that keeps every module apart, and the flat
+run shares some logic across module edges. The requirements give about 32,000
+placed cells. P = 2 comes nearest that figure, and the design stays above it at
+either P, so the specification's planned size is the measured 45,968 cells
+after synthesis, and the design is neither padded nor cut. The scan-inserted
+cells take 825,231 um2 at the floorplan (1,032,308 um2 at P = 3).
