@@ -20,7 +20,7 @@ signoff-early: $(FLOW_DIR)/5_scan_stitch.odb
 
 # Everything CI checks on a clean checkout
 ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan check-floorplan-bad \
-    check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad
+    check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad check-rail-pieces-bad
 	@echo "CI PASS"
 
 # Whole sign-off of the routed design, then the project's own checks
@@ -28,7 +28,7 @@ ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan ch
 SIGNOFF_FLAGS ?=
 signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) -k check-em check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
+	$(MAKE) -k check-em check-rail-pieces check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
 	    check-floorplan EM_SIGNOFF_DIR=build/signoff/cma_top
 
 # Hand-off views of the routed block

@@ -79,6 +79,25 @@ check-em-bad:
 	@grep -q "^FAIL VDD Metal1 at" $(EM_BAD_DIR)/check_em.log || { echo "FAIL the overloaded rail was not the fault found"; exit 1; }
 	@echo "PASS the current density check failed the overloaded rail, as expected"
 
+# Metal1 rail pieces that the solver's current file puts over the limit,
+# held against the current that its own voltages drive along each rail
+CHECK_RAIL_PIECES = python3 scripts/check_rail_pieces.py
+TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+.PHONY: check-rail-pieces check-rail-pieces-bad
+check-rail-pieces:
+	@mkdir -p $(CHECK_DIR)/rail-pieces
+	@$(CHECK_RAIL_PIECES) $(EM_SIGNOFF_DIR)/ir $(EM_DEF) $(TECH_LEF) > $(CHECK_DIR)/rail-pieces/report.txt; \
+	  status=$$?; cat $(CHECK_DIR)/rail-pieces/report.txt; exit $$status
+
+# A rail piece whose voltages carry 0.4 mA, which must fail
+check-rail-pieces-bad:
+	@mkdir -p $(CHECK_DIR)
+	@if $(CHECK_RAIL_PIECES) tests/cases/rail_pieces $(EM_CASE)/grid.def $(TECH_LEF) > $(CHECK_DIR)/rail-pieces-bad.log 2>&1; then \
+	  echo "FAIL the rail piece check passed a piece that the voltages carry"; exit 1; \
+	fi
+	@grep -h "^FAIL" $(CHECK_DIR)/rail-pieces-bad.log
+	@echo "PASS the rail piece check failed a piece that the voltages carry, as expected"
+
 # Rail currents from the cells' own currents, which stands in for the solver's
 # Metal1 rail pieces whose currents do not balance at their ends
 RAIL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
