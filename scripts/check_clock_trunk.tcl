@@ -140,6 +140,8 @@ foreach clock {clk ring_clk} {
                 incr low
             } elseif {min($xmax - $xmin, $ymax - $ymin) < 2 * [[$tech findLayer $layer_name] getWidth]} {
                 incr narrow
+                puts [format "  narrow %s %s (%.2f %.2f) (%.2f %.2f)" $name $layer_name \
+                    [microns $xmin] [microns $ymin] [microns $xmax] [microns $ymax]]
             }
         }
         if {$narrow} { fail "$name has $narrow wire shapes under double width on Metal3 to Metal5" }
