@@ -40,7 +40,7 @@ hold misses at the top.
 Placement
 ---------
 
-The outline is a rectangle of 2,322.72 x 1,659.42 um with the long side
+The outline is a rectangle of 2,195.52 x 1,568.70 um with the long side
 south. The block must be placed in R0 or MY, so that its buses face the
 down-converter and the capture block south of it and its supply taps face
 north.
@@ -69,8 +69,8 @@ Supply
 
 Each supply net (``VDD``, ``VSS``) is fed at five taps along the north edge,
 where the chip's TopMetal2 lands on the block's TopMetal1 straps through
-TopVia2. The taps are at y = 1,657.42 um, VDD at x = 240.08, 640.08, 1,140.08,
-1,640.08 and 2,040.08 um and VSS 50 um east of each. The block has no supply
+TopVia2. The taps are at y = 1,566.70 um, VDD at x = 240.08, 640.08, 1,140.08,
+1,540.08 and 1,940.08 um and VSS 50 um east of each. The block has no supply
 pins of its own, so the sign-off feeds it at these points alone.
 
 The requirements allow 2% of static drop per rail at 1.25 times peak power.
