@@ -95,10 +95,10 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # Five taps per rail on the north edge, as flow/2_power_grid.tcl places them
-sources.VDD = [["TopMetal1", 240.08, 1657.42], ["TopMetal1", 640.08, 1657.42], ["TopMetal1", 1140.08, 1657.42],
-               ["TopMetal1", 1640.08, 1657.42], ["TopMetal1", 2040.08, 1657.42]]
-sources.VSS = [["TopMetal1", 290.08, 1657.42], ["TopMetal1", 690.08, 1657.42], ["TopMetal1", 1190.08, 1657.42],
-               ["TopMetal1", 1690.08, 1657.42], ["TopMetal1", 2090.08, 1657.42]]
+sources.VDD = [["TopMetal1", 240.08, 1566.70], ["TopMetal1", 640.08, 1566.70], ["TopMetal1", 1140.08, 1566.70],
+               ["TopMetal1", 1540.08, 1566.70], ["TopMetal1", 1940.08, 1566.70]]
+sources.VSS = [["TopMetal1", 290.08, 1566.70], ["TopMetal1", 690.08, 1566.70], ["TopMetal1", 1090.08, 1566.70],
+               ["TopMetal1", 1490.08, 1566.70], ["TopMetal1", 1890.08, 1566.70]]
 
 # The kit's extra rules run on one core for over an hour at this size, and a
 # release of over 10,000 cells leaves them out as well.
