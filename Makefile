@@ -20,16 +20,20 @@ signoff-early: $(FLOW_DIR)/5_scan_stitch.odb
 
 # Everything CI checks on a clean checkout
 ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan check-floorplan-bad \
-    check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad check-rail-pieces-bad
+    check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad check-rail-pieces-bad \
+    check-power-sources check-power-sources-bad
 	@echo "CI PASS"
 
 # Whole sign-off of the routed design, then the project's own checks
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. The project's
+# checks run even when the sign-off fails, and either failing fails the goal.
 SIGNOFF_FLAGS ?=
-signoff: gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff: gds views check-power-sources
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-em check-rail-pieces check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
-	    check-floorplan EM_SIGNOFF_DIR=build/signoff/cma_top
+	    check-floorplan EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
+	exit $$status
 
 # Hand-off views of the routed block
 # Each corner's timing view is written in a session of its own.

@@ -79,6 +79,22 @@ check-em-bad:
 	@grep -q "^FAIL VDD Metal1 at" $(EM_BAD_DIR)/check_em.log || { echo "FAIL the overloaded rail was not the fault found"; exit 1; }
 	@echo "PASS the current density check failed the overloaded rail, as expected"
 
+# Supply taps of the sign-off configuration against those that the grid
+# stage wrote for the outline
+CHECK_SOURCES = python3 scripts/check_power_sources.py
+.PHONY: check-power-sources check-power-sources-bad
+check-power-sources: $(FLOW_DIR)/2_power_grid.odb
+	@$(CHECK_SOURCES) signoff/cma_top.toml $(FLOW_DIR)/power_sources.toml
+
+# A tap 20 um off the grid's, which must fail
+check-power-sources-bad: $(FLOW_DIR)/2_power_grid.odb
+	@mkdir -p $(CHECK_DIR)
+	@if $(CHECK_SOURCES) tests/cases/shifted_sources.toml $(FLOW_DIR)/power_sources.toml > $(CHECK_DIR)/power-sources-bad.log 2>&1; then \
+	  echo "FAIL the tap check passed a tap off the grid's"; exit 1; \
+	fi
+	@grep -h "^FAIL" $(CHECK_DIR)/power-sources-bad.log
+	@echo "PASS the tap check failed a tap off the grid's, as expected"
+
 # Metal1 rail pieces that the solver's current file puts over the limit,
 # held against the current that its own voltages drive along each rail
 CHECK_RAIL_PIECES = python3 scripts/check_rail_pieces.py
