@@ -21,7 +21,7 @@ STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_de
           7_clock_tree 8_global_route 9_detail_route 10_eco
 
 .PHONY: synth synth-units floorplan place route gds check-clock-trunk check-clock-trunk-bad flow-ci check-floorplan check-floorplan-bad check-ci-bad \
-        equivalence-synth equivalence-place layout-picture FORCE
+        equivalence-synth equivalence-place layout-picture route-picture FORCE
 
 synth: $(SYN_NETLIST)
 floorplan: $(FLOW_DIR)/2_power_grid.odb
@@ -160,3 +160,11 @@ layout-picture: $(FLOW_DIR)/6_detail_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_detail_place.def LAYOUT_PICTURE=$(FLOW_DIR)/6_detail_place.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 	@echo "wrote $(FLOW_DIR)/6_detail_place.png"
+
+# Picture of the routed design, and the 640-pixel copy of 64 colours that
+# the run records hold (convert is ImageMagick's)
+route-picture: $(FLOW_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_PICTURE=$(FLOW_DIR)/final.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1
+	convert $(FLOW_DIR)/final.png -resize 640x -colors 64 PNG8:$(FLOW_DIR)/final-small.png
+	@echo "wrote $(FLOW_DIR)/final.png and $(FLOW_DIR)/final-small.png"
