@@ -569,6 +569,13 @@ corner's (0.88 times) with a 0.05 ns margin. An ECO stage repairs the last
 slew, load, setup and hold misses on the routed database and routes the
 changes.
 
+Where a trunk wire meets a rail via stack of the power grid, the router keeps
+the trunk's double spacing by a jog at the default width. The ECO stage takes
+each stack within a micron of such a jog out of the grid and routes the net
+again, unless the stack beside it on the same rail, 20 um away, is already
+out, so that no rail goes more than 40 um between feeds. Run release-03 took
+out 7 stacks and left every trunk wire at double width.
+
 Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
 domain and one in the ``ring_clk`` domain, so no chain crosses domains. Flops
 are swapped after the floorplan and stitched by location after the first
@@ -604,7 +611,8 @@ TopMetal1.
      - Horizontal straps between two rails
      - 2 um every 60.48 um (16 rows), VSS 8 rows above VDD
    * - Metal1
-     - Cell rails, joined to each TopMetal1 strap by a 4-cut stack
+     - Cell rails, joined to each TopMetal1 strap by a 4-cut stack, but for
+       the few stacks that the ECO stage takes off the clock trunk
      - 0.44 um on every row
 
 The Metal5 straps over the logic tie the TopMetal1 straps sideways, as the

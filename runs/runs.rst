@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per layout run that reached a stage. Verification runs have their own
-records (``mutants-01.rst``). ``signoff.csv`` is written by the sign-off
-itself (``make signoff SIGNOFF_FLAGS=--record``), from run release-02, and
+records (``mutants-01.rst``, ``mutants-02.rst``). Runs up to release-02 are
+of the first design, with three PEs per stage; from synth-02 on, of the
+design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
+itself (``make signoff SIGNOFF_FLAGS=--record``), from run release-03, and
 ``em-ir.txt`` by ``make check-em`` on the same run. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before the clock
 tree the clocks are ideal. Area is the standard-cell area without the macros.
@@ -101,3 +103,34 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 0
      - 1,142,845
      - ``release-02.rst``
+   * - synth-02
+     - 371f819
+     - Synthesis, two PEs per stage
+     -
+     -
+     -
+     -
+     -
+     - 720,622 without macros; 825,231 with scan
+     - ``synth-02.rst``
+   * - route-05
+     - 050c75e
+     - GDS, whole sign-off
+     - +0.799 at sign-off
+     - 0
+     - +0.101 at sign-off
+     - 0
+     - 0
+     - 926,290
+     - ``route-05.rst``
+   * - release-03
+     - d9515ed
+     - GDS, whole sign-off from a clean checkout, SIGNOFF PASS, every
+       project check passed
+     - +0.800 at sign-off
+     - 0
+     - +0.092 at sign-off
+     - 0
+     - 0
+     - 926,291
+     - ``release-03.rst``
