@@ -3,6 +3,10 @@
 # Keep repair from buffering nets against crosstalk
 set_signoff_parts -noise_cures 0
 
+# Pad no hold end that meets the margin: the repair would otherwise add
+# buffers at such ends for coupling and variation, which no limit asks for
+set hold_repair_options {-hold_missed_only}
+
 # Bound the tree builder's skew, which it would otherwise spend on timing
 set clock_tree_options {-max_skew 0.08}
 
