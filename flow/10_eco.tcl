@@ -19,7 +19,7 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.02 -skip_cell_moves
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.02 {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -264,8 +264,10 @@ repair_timing -setup -setup_margin 0.05 -skip_cell_moves
 set cells_setup [llength [$block getInsts]]
 
 # Repair hold on the fast corner's wires
+# Only ends under the margin get buffers: the sign-off's derates and
+# uncertainty already cover variation (hold_repair_options, in the hooks).
 estimate_corner fast placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set cells_hold [llength [$block getInsts]]
 puts "repair added [expr {$cells_setup - $cells_before}] cells for slew and setup, [expr {$cells_hold - $cells_setup}] for hold"
 

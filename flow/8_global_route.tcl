@@ -50,7 +50,7 @@ repair_design
 repair_timing -setup -setup_margin 0.03 -skip_cell_moves
 repair_design
 estimate_corner fast global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 
