@@ -565,7 +565,9 @@ for the useful skew above. ``ring_clk`` has a tree of its own, and
 
 Timing is repaired at sign-off's parasitics: setup and slew on the slow
 corner's extraction (1.12 times the kit's capacitance), hold on the fast
-corner's (0.88 times) with a 0.05 ns margin. An ECO stage repairs the last
+corner's (0.88 times) with a 0.05 ns margin. Hold buffers go only where an
+end misses that margin, since the sign-off's derates and uncertainty already
+cover variation. An ECO stage repairs the last
 slew, load, setup and hold misses on the routed database and routes the
 changes.
 
@@ -573,8 +575,8 @@ Where a trunk wire meets a rail via stack of the power grid, the router keeps
 the trunk's double spacing by a jog at the default width. The ECO stage takes
 each stack within a micron of such a jog out of the grid and routes the net
 again, unless the stack beside it on the same rail, 20 um away, is already
-out, so that no rail goes more than 40 um between feeds. Run release-03 took
-out 7 stacks and left every trunk wire at double width.
+out, so that no rail goes more than 40 um between feeds. Run release-04 took
+out 3 stacks and left every trunk wire at double width.
 
 Every flip-flop is a scan flip-flop. There are eight chains in the ``clk``
 domain and one in the ``ring_clk`` domain, so no chain crosses domains. Flops

@@ -5,7 +5,7 @@ One row per layout run that reached a stage. Verification runs have their own
 records (``mutants-01.rst``, ``mutants-02.rst``). Runs up to release-02 are
 of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
-itself (``make signoff SIGNOFF_FLAGS=--record``), from run release-03, and
+itself (``make signoff SIGNOFF_FLAGS=--record``), from run release-04, and
 ``em-ir.txt`` by ``make check-em`` on the same run. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before the clock
 tree the clocks are ideal. Area is the standard-cell area without the macros.
@@ -134,3 +134,24 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 0
      - 926,291
      - ``release-03.rst``
+   * - route-06
+     - 2f127cc
+     - GDS, whole sign-off, from the clock tree stage on
+     - +0.643 at sign-off
+     - 0
+     - +0.059 at sign-off
+     - 0
+     - 0
+     - 924,083
+     - ``route-06.rst``
+   * - release-04
+     - 2f127cc
+     - GDS, whole sign-off from a clean checkout, SIGNOFF PASS, every
+       project check passed
+     - +0.643 at sign-off
+     - 0
+     - +0.059 at sign-off
+     - 0
+     - 0
+     - 924,083
+     - ``release-04.rst``
