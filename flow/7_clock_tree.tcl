@@ -276,16 +276,6 @@ detailed_placement
 check_placement -verbose
 
 # Report setup on the slow corner's wires and hold on the fast corner's
-estimate_corner slow placement
-report_tns
-report_wns
-report_worst_slack -max
-report_clock_skew
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout
-estimate_corner fast placement
-report_worst_slack -min
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
-report_design_area
+report_estimated placement -clock_skew
 
 write_stage 7_clock_tree

@@ -59,15 +59,6 @@ repair_antennas sg13g2_antennanp -ratio_margin 20
 check_antennas
 
 # Report setup on the slow corner's routes and hold on the fast corner's
-estimate_corner slow global_routing
-report_tns
-report_wns
-report_worst_slack -max
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout
-estimate_corner fast global_routing
-report_worst_slack -min
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
-report_design_area
+report_estimated global_routing
 
 write_stage 8_global_route

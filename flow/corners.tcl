@@ -82,6 +82,22 @@ proc extract_corners {} {
     read_sdc $::sdc_file
 }
 
+# Setup, slew and load on the slow corner's estimate and hold on the fast
+# corner's, with the worst paths and the area; -clock_skew adds the skew
+proc report_estimated {source args} {
+    estimate_corner slow $source
+    report_tns
+    report_wns
+    report_worst_slack -max
+    if {"-clock_skew" in $args} { report_clock_skew }
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout
+    estimate_corner fast $source
+    report_worst_slack -min
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end -digits 3
+    report_design_area
+}
+
 # Timing summary at both corners
 proc report_corners {} {
     report_tns
