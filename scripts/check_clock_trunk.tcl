@@ -1,7 +1,6 @@
 # Clock trunk rule check
 
-set failures {}
-proc fail {text} { lappend ::failures $text }
+source scripts/verdict.tcl
 proc microns {dbu} { expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
 
 # Read the routed database
@@ -150,10 +149,4 @@ foreach clock {clk ring_clk} {
 }
 puts "trunk nets checked: $checked"
 
-# Verdict
-foreach failure $failures { puts "FAIL $failure" }
-if {[llength $failures]} {
-    puts "clock trunk check failed: [llength $failures] faults"
-    exit 1
-}
-puts "clock trunk check passed"
+report_verdict "clock trunk"

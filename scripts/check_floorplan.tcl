@@ -3,8 +3,7 @@
 source flow/setup.tcl
 source flow/pin_file.tcl
 source flow/scan_trace.tcl
-set failures {}
-proc fail {text} { lappend ::failures $text }
+source scripts/verdict.tcl
 
 # Read the placed design
 foreach lef $lefs { read_lef $lef }
@@ -217,10 +216,4 @@ if {$min_signal_layer ne "Metal1" || $max_signal_layer ne "Metal5"} {
     fail "signals are set to route on $min_signal_layer to $max_signal_layer, not Metal1 to Metal5"
 }
 
-# Verdict
-foreach failure $failures { puts "FAIL $failure" }
-if {[llength $failures]} {
-    puts "floorplan check failed: [llength $failures] faults"
-    exit 1
-}
-puts "floorplan check passed"
+report_verdict "floorplan"

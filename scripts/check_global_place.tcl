@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set stage $::env(FLOW_STAGE)
-set failures {}
+source scripts/verdict.tcl
 
 # Load the stage without its constraints
 foreach lib $slow_libs { read_liberty $lib }
@@ -78,10 +78,4 @@ foreach net {VDD VSS} {
     }
 }
 
-# Verdict
-foreach failure $failures { puts "FAIL $failure" }
-if {[llength $failures]} {
-    puts "global placement check failed: [llength $failures] faults"
-    exit 1
-}
-puts "global placement check passed"
+report_verdict "global placement"
