@@ -961,6 +961,15 @@ module cma_tb;
     wait_config();
   endtask
 
+  // What a ring reset does to the state that the bench expects: the
+  // configuration returns to its reset frame and the status copy to zero
+  function automatic void expect_ring_reset();
+    ring_config = FRAME_RESET;
+    status_copy = '0;
+    status_copy_known = 1'b1;
+    loads_since_ring_reset = 0;
+  endfunction
+
   // Hold the ring in reset across a core reset, so that the core waits for its
   // configuration and discards every strobe until the count saturates
   task automatic saturate_dropped();
@@ -968,12 +977,9 @@ module cma_tb;
     strobes = 65536 + 16;
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    ring_config = FRAME_RESET;
-    status_copy = '0;
-    status_copy_known = 1'b1;
+    expect_ring_reset();
     shift_expect = '0;
     shift_expect_known = 1'b1;
-    loads_since_ring_reset = 0;
     @(negedge clk);
     $display("[%0d] rst_n asserted with the ring held in reset", cycle);
     rst_n = 1'b0;
@@ -995,11 +1001,8 @@ module cma_tb;
     $display("[%0d] ring_rst_n asserted after %0d loads", cycle, loads_since_ring_reset);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    ring_config = FRAME_RESET;
-    status_copy = '0;
-    status_copy_known = 1'b1;
+    expect_ring_reset();
     shift_expect_known = 1'b0;
-    loads_since_ring_reset = 0;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     if (load_first_cycle) begin
@@ -1023,10 +1026,7 @@ module cma_tb;
     $display("[%0d] ring_rst_n asserted, then shifting %h from the release on", cycle, pattern);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    ring_config = FRAME_RESET;
-    status_copy = '0;
-    status_copy_known = 1'b1;
-    loads_since_ring_reset = 0;
+    expect_ring_reset();
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     for (int i = 0; i < 64; i++) begin
@@ -1063,10 +1063,7 @@ module cma_tb;
         ring_rst_n = 1'b0;
       end
     join
-    ring_config = FRAME_RESET;
-    status_copy = '0;
-    status_copy_known = 1'b1;
-    loads_since_ring_reset = 0;
+    expect_ring_reset();
     repeat (2) @(negedge ring_clk);
     ring_rst_n = 1'b1;
 
