@@ -1,7 +1,10 @@
 # cma_top: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# Size ceiling, set at twice the specification's planned size of 45,968
+# cells after synthesis at two processing elements per stage; it is a
+# ceiling and not the plan, and the size check allows 1.5 times it
+cells = 92000
 
 [limits]
 # 2% per rail at 1.25 times peak power is 1.6% at the workload's peak power
@@ -74,3 +77,9 @@ max = 72
 [[goal]]
 figure = "bench_latency_margin_cycles"
 min = 0
+
+# Outline at the 52% starting utilization of the RTL freeze:
+# 2,195.52 x 1,568.70 um, 1.4:1, long side south
+[[goal]]
+figure = "die_area_um2"
+max = 3444200
