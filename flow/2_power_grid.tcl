@@ -62,14 +62,17 @@ add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 24.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# Build without supply pins
-# The chip feeds each net at its five taps alone, given to sign-off as
-# sources, so no strap end at the die edge becomes a pin.
+# Build without pins at the strap ends
+# The chip feeds each net at its five taps alone, which become the supply
+# pins below, so no other strap end at the die edge becomes a pin.
 pdngen -dont_add_pins
 
 # Supply taps, five per net on the TopMetal1 straps at the north edge
 # The chip's taps stand on a 100 um lattice per net, 50 um from VDD to VSS,
 # so they are chosen among the straps that lie on it, every fifth strap.
+# Each tap is also the net's supply pin, so the abstract and the GDS offer
+# the chip these five points alone.
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
 set lattice [expr {[microns [[$block getCoreArea] xMin]] + 30.0}]
 set sources [open $flow_dir/power_sources.toml w]
 puts $sources "# Supply taps of $flow_dir/2_power_grid.odb, written by flow/2_power_grid.tcl"
@@ -88,9 +91,18 @@ foreach net_name {VDD VSS} {
     set straps [lsort -real -index 0 $straps]
     if {[llength $straps] < 5} { error "$net_name has [llength $straps] TopMetal1 straps, fewer than its five taps" }
     set taps {}
+    set net [$block findNet $net_name]
+    set port [odb::dbBTerm_create $net $net_name]
+    $port setIoType INOUT
+    $port setSigType [$net getSigType]
     for {set tap 0} {$tap < 5} {incr tap} {
         lassign [lindex $straps [expr {int(($tap + 0.5) * [llength $straps] / 5)}]] x top
         lappend taps [format {["TopMetal1", %.2f, %.2f]} $x [expr {$top - 2.0}]]
+
+        # Make the tap a pin, the strap's width and 6 um long at its north end
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin $top_layer [dbu [expr {$x - 3.0}]] [dbu [expr {$top - 6.0}]] [dbu [expr {$x + 3.0}]] [dbu $top]
+        $pin setPlacementStatus FIRM
     }
     puts $sources "sources.$net_name = \[[join $taps {, }]\]"
 }
