@@ -26,3 +26,15 @@ proc route_ahead {layers net_lengths} {
         set_net_routing -layers $layers -max_length $length $net
     }
 }
+
+# Drop the router's own stamp from a written view, whose header the flow
+# writes itself
+proc drop_tool_stamp {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set lines [lsearch -all -inline -not -regexp [split $text \n] {generated-by: }]
+    set file [open $path w]
+    puts -nonewline $file [join $lines \n]
+    close $file
+}
