@@ -100,6 +100,23 @@ sources.VDD = [["TopMetal1", 240.08, 1566.70], ["TopMetal1", 640.08, 1566.70], [
 sources.VSS = [["TopMetal1", 290.08, 1566.70], ["TopMetal1", 690.08, 1566.70], ["TopMetal1", 1090.08, 1566.70],
                ["TopMetal1", 1490.08, 1566.70], ["TopMetal1", 1890.08, 1566.70]]
 
+# Committed hand-off views, equal to those that make views writes
+[[rebuilt]]
+committed = "views/cma_top.lef"
+built = "build/views/cma_top.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built = "build/views/*.txt"
+
 # The kit's extra rules run on one core for over an hour at this size, and a
 # release of over 10,000 cells leaves them out as well.
 [decks]
