@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := place
 include flow.mk
 include checks.mk
+include figures.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml

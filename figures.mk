@@ -1,0 +1,73 @@
+# Clock, supply-tap and power figures of the routed block
+
+FIGURES_DIR = $(CHECK_DIR)/figures
+FIGURES_BAD_DIR = $(FIGURES_DIR)/bad
+FIGURES_SIGNOFF ?= build/signoff/cma_top
+FIGURES_CORNERS := slow fast
+.PHONY: figures figures-clocks \
+        figures-bad figures-clocks-bad
+
+# Corners, each read in a session of its own
+corner_name_slow := slow_1p08V_125C
+corner_name_fast := fast_1p32V_m40C
+corner_libs_slow := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+corner_libs_fast := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Inputs of a corner: $(call corner_inputs,corner)
+corner_inputs = FIGURES_CORNER_NAME=$(corner_name_$(1)) FIGURES_LIBS="$(corner_libs_$(1))" \
+  FIGURES_SDC=constraints/cma_top.func.sdc FIGURES_SPEF=$(FLOW_DIR)/parasitics_$(1).spef \
+  FIGURES_SIGNOFF_REPORT=$(FIGURES_SIGNOFF)/report.json
+
+# Run a figure script, printing its progress: $(call run_figures,command,name)
+# The script writes NAME.txt, and NAME.log keeps the tool's notes too, which
+# the terminal is spared.
+define run_figures
+	@mkdir -p $(FIGURES_DIR)
+	@rm -f $(FIGURES_DIR)/$(strip $(2)).txt $(FIGURES_DIR)/$(strip $(2)).log
+	@{ $(1) 2>&1; echo $$? > $(FIGURES_DIR)/$(strip $(2)).status; } | tee $(FIGURES_DIR)/$(strip $(2)).log | { grep -v '^\[INFO' || true; }
+	@test "$$(cat $(FIGURES_DIR)/$(strip $(2)).status)" = 0
+endef
+
+figures: figures-clocks
+	@echo "figures written to $(FIGURES_DIR)"
+
+# Insertion delay and skew of both clocks
+FIGURES_CLOCKS = $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/clock_figures.tcl
+figures-clocks: $(FIGURES_CORNERS:%=figures-clocks-%)
+.PHONY: $(FIGURES_CORNERS:%=figures-clocks-%)
+$(FIGURES_CORNERS:%=figures-clocks-%): figures-clocks-%:
+	@echo "measuring the clocks at the $* corner"
+	$(call run_figures,$(call corner_inputs,$*) FIGURES_DB=$(FLOW_DIR)/final.odb \
+	  FIGURES_REPORT=$(FIGURES_DIR)/clocks_$*.txt $(FIGURES_CLOCKS),clocks_$*)
+
+# Each script on a bad input, which must fail
+figures-bad: figures-clocks-bad
+	@echo "PASS every figure script failed on its bad input, as expected"
+
+# Expect a failure: $(call expect_failure,command,log,pattern,what)
+define expect_failure
+	@mkdir -p $(FIGURES_BAD_DIR)
+	@rm -f $(strip $(2))
+	@echo "running the $(strip $(4))"
+	@if $(1) > $(strip $(2)) 2>&1; then echo "FAIL the $(strip $(4)) passed"; exit 1; fi
+	@grep -h "^FAIL" $(strip $(2))
+	@grep -q "^FAIL $(strip $(3))" $(strip $(2)) || { echo "FAIL the $(strip $(4)) ended before its verdict"; exit 1; }
+	@echo "PASS the $(strip $(4)) failed, as expected"
+endef
+
+# A SPEF cut after half of its nets, and ring_clk on no port
+BAD_SPEF = $(FIGURES_BAD_DIR)/half_slow.spef
+figures-clocks-bad:
+	@mkdir -p $(FIGURES_BAD_DIR)
+	@echo "cutting $(FLOW_DIR)/parasitics_slow.spef after half of its nets"
+	@nets=$$(grep -c '^\*D_NET' $(FLOW_DIR)/parasitics_slow.spef); \
+	  awk -v keep=$$((nets / 2)) '/^\*D_NET/ && ++count > keep { exit } { print }' $(FLOW_DIR)/parasitics_slow.spef > $(BAD_SPEF)
+	$(call expect_failure,$(call corner_inputs,slow) FIGURES_SPEF=$(BAD_SPEF) FIGURES_DB=$(FLOW_DIR)/final.odb \
+	  FIGURES_REPORT=$(FIGURES_BAD_DIR)/clocks_half_spef.txt $(FIGURES_CLOCKS),$(FIGURES_BAD_DIR)/clocks_half_spef.log,\
+	  .* clock nets lack parasitics,clock figures on a SPEF without the clock nets)
+	$(call expect_failure,$(call corner_inputs,slow) FIGURES_SDC=tests/cases/virtual_ring_clock.func.sdc \
+	  FIGURES_DB=$(FLOW_DIR)/final.odb FIGURES_REPORT=$(FIGURES_BAD_DIR)/clocks_virtual_ring.txt $(FIGURES_CLOCKS),\
+	  $(FIGURES_BAD_DIR)/clocks_virtual_ring.log,clock ring_clk has no register sinks,clock figures without ring_clk)
+
