@@ -4,8 +4,8 @@ FIGURES_DIR = $(CHECK_DIR)/figures
 FIGURES_BAD_DIR = $(FIGURES_DIR)/bad
 FIGURES_SIGNOFF ?= build/signoff/cma_top
 FIGURES_CORNERS := slow fast
-.PHONY: figures figures-clocks \
-        figures-bad figures-clocks-bad
+.PHONY: figures figures-clocks figures-taps \
+        figures-bad figures-clocks-bad figures-taps-bad
 
 # Corners, each read in a session of its own
 corner_name_slow := slow_1p08V_125C
@@ -30,7 +30,7 @@ define run_figures
 	@test "$$(cat $(FIGURES_DIR)/$(strip $(2)).status)" = 0
 endef
 
-figures: figures-clocks
+figures: figures-clocks figures-taps
 	@echo "figures written to $(FIGURES_DIR)"
 
 # Insertion delay and skew of both clocks
@@ -42,8 +42,15 @@ $(FIGURES_CORNERS:%=figures-clocks-%): figures-clocks-%:
 	$(call run_figures,$(call corner_inputs,$*) FIGURES_DB=$(FLOW_DIR)/final.odb \
 	  FIGURES_REPORT=$(FIGURES_DIR)/clocks_$*.txt $(FIGURES_CLOCKS),clocks_$*)
 
+# Current of each supply tap in the sign-off's IR solution
+FIGURES_TAPS = python3 scripts/tap_currents.py $(FLOW_DIR)/power_sources.toml
+figures-taps:
+	@echo "measuring the supply taps"
+	$(call run_figures,$(FIGURES_TAPS) $(FIGURES_SIGNOFF)/ir $(FIGURES_SIGNOFF)/report.json $(FLOW_DIR)/final.def \
+	  $(FIGURES_DIR)/taps.txt,taps)
+
 # Each script on a bad input, which must fail
-figures-bad: figures-clocks-bad
+figures-bad: figures-clocks-bad figures-taps-bad
 	@echo "PASS every figure script failed on its bad input, as expected"
 
 # Expect a failure: $(call expect_failure,command,log,pattern,what)
@@ -70,4 +77,14 @@ figures-clocks-bad:
 	$(call expect_failure,$(call corner_inputs,slow) FIGURES_SDC=tests/cases/virtual_ring_clock.func.sdc \
 	  FIGURES_DB=$(FLOW_DIR)/final.odb FIGURES_REPORT=$(FIGURES_BAD_DIR)/clocks_virtual_ring.txt $(FIGURES_CLOCKS),\
 	  $(FIGURES_BAD_DIR)/clocks_virtual_ring.log,clock ring_clk has no register sinks,clock figures without ring_clk)
+
+# A current file with the segments of one VDD tap taken out
+BAD_IR = $(FIGURES_BAD_DIR)/ir
+figures-taps-bad:
+	@rm -rf $(BAD_IR)
+	@mkdir -p $(BAD_IR)
+	@python3 tests/cases/drop_tap.py $(FLOW_DIR)/power_sources.toml VDD 2 $(FIGURES_SIGNOFF)/ir/VDD.current.csv $(BAD_IR)/VDD.current.csv
+	@for file in VDD.tcl VSS.tcl VSS.current.csv; do ln -s $(abspath $(FIGURES_SIGNOFF)/ir)/$$file $(BAD_IR)/$$file; done
+	$(call expect_failure,$(FIGURES_TAPS) $(BAD_IR) $(FIGURES_SIGNOFF)/report.json $(FLOW_DIR)/final.def \
+	  $(FIGURES_BAD_DIR)/taps.txt,$(FIGURES_BAD_DIR)/taps.log,VDD tap 2 .* has no segment leaving it,tap currents without one tap)
 
