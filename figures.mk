@@ -4,16 +4,21 @@ FIGURES_DIR = $(CHECK_DIR)/figures
 FIGURES_BAD_DIR = $(FIGURES_DIR)/bad
 FIGURES_SIGNOFF ?= build/signoff/cma_top
 FIGURES_CORNERS := slow fast
-.PHONY: figures figures-clocks figures-taps \
-        figures-bad figures-clocks-bad figures-taps-bad
+.PHONY: figures figures-clocks figures-taps figures-power \
+        figures-bad figures-clocks-bad figures-taps-bad figures-power-bad
 
 # Corners, each read in a session of its own
 corner_name_slow := slow_1p08V_125C
 corner_name_fast := fast_1p32V_m40C
+corner_volts_slow := 1.08
+corner_volts_fast := 1.32
 corner_libs_slow := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 corner_libs_fast := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+figures_lefs := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
 # Inputs of a corner: $(call corner_inputs,corner)
 corner_inputs = FIGURES_CORNER_NAME=$(corner_name_$(1)) FIGURES_LIBS="$(corner_libs_$(1))" \
@@ -30,7 +35,7 @@ define run_figures
 	@test "$$(cat $(FIGURES_DIR)/$(strip $(2)).status)" = 0
 endef
 
-figures: figures-clocks figures-taps
+figures: figures-clocks figures-taps figures-power
 	@echo "figures written to $(FIGURES_DIR)"
 
 # Insertion delay and skew of both clocks
@@ -49,8 +54,20 @@ figures-taps:
 	$(call run_figures,$(FIGURES_TAPS) $(FIGURES_SIGNOFF)/ir $(FIGURES_SIGNOFF)/report.json $(FLOW_DIR)/final.def \
 	  $(FIGURES_DIR)/taps.txt,taps)
 
+# Leakage and peak power at both corners, with the workload's activity
+# OpenROAD runs this script, because the activity file sets each pin through
+# a command of OpenROAD's timer that the layout tool lacks.
+FIGURES_POWER = openroad -threads $(THREADS) -no_splash -exit scripts/power_figures.tcl
+figures-power: $(FIGURES_CORNERS:%=figures-power-%)
+.PHONY: $(FIGURES_CORNERS:%=figures-power-%)
+$(FIGURES_CORNERS:%=figures-power-%): figures-power-%:
+	@echo "measuring the power at the $* corner"
+	$(call run_figures,$(call corner_inputs,$*) FIGURES_LEFS="$(figures_lefs)" FIGURES_DEF=$(FLOW_DIR)/final.def \
+	  FIGURES_VOLTS=$(corner_volts_$*) FIGURES_ACTIVITY=$(FIGURES_SIGNOFF)/activity/activity.tcl \
+	  FIGURES_REPORT=$(FIGURES_DIR)/power_$*.txt $(FIGURES_POWER),power_$*)
+
 # Each script on a bad input, which must fail
-figures-bad: figures-clocks-bad figures-taps-bad
+figures-bad: figures-clocks-bad figures-taps-bad figures-power-bad
 	@echo "PASS every figure script failed on its bad input, as expected"
 
 # Expect a failure: $(call expect_failure,command,log,pattern,what)
@@ -88,3 +105,12 @@ figures-taps-bad:
 	$(call expect_failure,$(FIGURES_TAPS) $(BAD_IR) $(FIGURES_SIGNOFF)/report.json $(FLOW_DIR)/final.def \
 	  $(FIGURES_BAD_DIR)/taps.txt,$(FIGURES_BAD_DIR)/taps.log,VDD tap 2 .* has no segment leaving it,tap currents without one tap)
 
+# An activity file that annotates nothing, made from the workload's own
+BAD_ACTIVITY = $(FIGURES_BAD_DIR)/no_activity.tcl
+figures-power-bad:
+	@mkdir -p $(FIGURES_BAD_DIR)
+	@grep -v '^set "::so::activity(' $(FIGURES_SIGNOFF)/activity/activity.tcl > $(BAD_ACTIVITY)
+	@echo "kept $$(wc -l < $(BAD_ACTIVITY)) lines of $(FIGURES_SIGNOFF)/activity/activity.tcl, without its pins"
+	$(call expect_failure,$(call corner_inputs,slow) FIGURES_LEFS="$(figures_lefs)" FIGURES_DEF=$(FLOW_DIR)/final.def \
+	  FIGURES_VOLTS=$(corner_volts_slow) FIGURES_ACTIVITY=$(BAD_ACTIVITY) FIGURES_REPORT=$(FIGURES_BAD_DIR)/power.txt \
+	  $(FIGURES_POWER),$(FIGURES_BAD_DIR)/power.log,.* nets .* have no activity from,power figures with an empty activity file)
