@@ -41,9 +41,12 @@ def read_rails(def_path):
     if not units:
         fail(f"no units in {def_path}")
     scale = float(units[1])
+    special = re.search(r"^SPECIALNETS\b.*?^END SPECIALNETS", text, re.S | re.M)
+    if not special:
+        fail(f"{def_path} has no special nets")
     rails = {}
     for net in ("VDD", "VSS"):
-        block = re.search(r"^\s*- %s\b.*?;\s*$" % net, text, re.S | re.M)
+        block = re.search(r"^\s*- %s\b.*?;\s*$" % net, special[0], re.S | re.M)
         if not block:
             fail(f"{def_path} has no special net {net}")
         shapes = re.findall(r"Metal1 (\d+) \+ SHAPE FOLLOWPIN \( \S+ (\d+) \)", block[0])
