@@ -33,7 +33,7 @@ signoff: gds views check-power-sources
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-em check-rail-pieces check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
-	    check-floorplan check-views check-views-bad EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
+	    check-floorplan check-views check-views-bad figures figures-bad EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
 	exit $$status
 
 # Hand-off views of the routed block

@@ -12,17 +12,20 @@ corner_name_slow := slow_1p08V_125C
 corner_name_fast := fast_1p32V_m40C
 corner_volts_slow := 1.08
 corner_volts_fast := 1.32
-corner_libs_slow := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
-corner_libs_fast := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+# The libraries and parasitics are those of the views, which are the
+# sign-off's, so that these figures agree with the timing models.
+PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+corner_libs_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(PLATFORM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+corner_libs_fast := $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(PLATFORM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 figures_lefs := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
                 $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                 $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
 # Inputs of a corner: $(call corner_inputs,corner)
 corner_inputs = FIGURES_CORNER_NAME=$(corner_name_$(1)) FIGURES_LIBS="$(corner_libs_$(1))" \
-  FIGURES_SDC=constraints/cma_top.func.sdc FIGURES_SPEF=$(FLOW_DIR)/parasitics_$(1).spef \
+  FIGURES_SDC=constraints/cma_top.func.sdc FIGURES_SPEF=$(VIEW_DIR)/cma_top_$(corner_name_$(1)).spef \
   FIGURES_SIGNOFF_REPORT=$(FIGURES_SIGNOFF)/report.json
 
 # Run a figure script, printing its progress: $(call run_figures,command,name)
@@ -85,9 +88,9 @@ endef
 BAD_SPEF = $(FIGURES_BAD_DIR)/half_slow.spef
 figures-clocks-bad:
 	@mkdir -p $(FIGURES_BAD_DIR)
-	@echo "cutting $(FLOW_DIR)/parasitics_slow.spef after half of its nets"
-	@nets=$$(grep -c '^\*D_NET' $(FLOW_DIR)/parasitics_slow.spef); \
-	  awk -v keep=$$((nets / 2)) '/^\*D_NET/ && ++count > keep { exit } { print }' $(FLOW_DIR)/parasitics_slow.spef > $(BAD_SPEF)
+	@echo "cutting $(VIEW_DIR)/cma_top_slow_1p08V_125C.spef after half of its nets"
+	@nets=$$(grep -c '^\*D_NET' $(VIEW_DIR)/cma_top_slow_1p08V_125C.spef); \
+	  awk -v keep=$$((nets / 2)) '/^\*D_NET/ && ++count > keep { exit } { print }' $(VIEW_DIR)/cma_top_slow_1p08V_125C.spef > $(BAD_SPEF)
 	$(call expect_failure,$(call corner_inputs,slow) FIGURES_SPEF=$(BAD_SPEF) FIGURES_DB=$(FLOW_DIR)/final.odb \
 	  FIGURES_REPORT=$(FIGURES_BAD_DIR)/clocks_half_spef.txt $(FIGURES_CLOCKS),$(FIGURES_BAD_DIR)/clocks_half_spef.log,\
 	  .* clock nets lack parasitics,clock figures on a SPEF without the clock nets)

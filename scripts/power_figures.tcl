@@ -36,6 +36,8 @@ set nets 0
 set causes {}
 set examples {}
 foreach net [get_nets -hierarchical *] {
+    # Skip the supply nets, whose block pins crash the timer's direction query
+    if {[get_full_name $net] in {VDD VSS}} continue
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     set from_port [expr {![llength $drivers]}]
     if {$from_port} { set drivers [get_ports -quiet -of_objects $net -filter "direction == input"] }
