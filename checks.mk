@@ -130,3 +130,23 @@ check-rail-model-bad:
 	fi
 	@grep -h "sections over\|^FAIL" $(CHECK_DIR)/rail-bad.log
 	@echo "PASS the rail model failed four times the workload's current, as expected"
+
+# Internal state that the ports cannot show, checked in bench runs on the RTL
+# The checks are bound into the PEs, tap lines and sequencers, so the bench
+# that the sign-off compiles stays free of references into the design.
+STATE_DIR = $(CHECK_DIR)/state
+STATE_SOURCES = model/cma_model.sv tb/cma_tb.sv tb/state/state_checks.sv
+.PHONY: check-state
+
+# One bench run with the checks bound in, printing all but the block lines
+define state_run
+	@$(call run_simulation,$(STATE_DIR)/$(1),cma_tb,$(RTL_SOURCES) $(STATE_SOURCES),+test=$(1) $(2)) \
+	  | grep -v "^\["; test "$$(cat $(STATE_DIR)/$(1)/simulation.status)" = 0 || { echo "FAIL the state check in run $(1)"; exit 1; }
+endef
+
+check-state:
+	@rm -rf $(STATE_DIR)
+	$(call state_run,core_reset,+reset_after_adaptation)
+	$(call state_run,enable,)
+	$(call state_run,overrun,)
+	@echo "PASS the weights, coefficients, tap lines and stage pace kept to their rules in all three runs"
