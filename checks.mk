@@ -136,7 +136,7 @@ check-rail-model-bad:
 # that the sign-off compiles stays free of references into the design.
 STATE_DIR = $(CHECK_DIR)/state
 STATE_SOURCES = model/cma_model.sv tb/cma_tb.sv tb/state/state_checks.sv
-.PHONY: check-state
+.PHONY: check-state check-state-bad
 
 # One bench run with the checks bound in, printing all but the block lines
 define state_run
@@ -150,3 +150,29 @@ check-state:
 	$(call state_run,enable,)
 	$(call state_run,overrun,)
 	@echo "PASS the weights, coefficients, tap lines and stage pace kept to their rules in all three runs"
+
+# Deliberate bugs in a copy of the RTL, each of which must fail its own check
+STATE_BAD_DIR = $(CHECK_DIR)/state-bad
+STATE_BAD_CASES = coefficient_no_reset tap_shift_first_read stage3_long_drain
+STATE_BAD_RUN_coefficient_no_reset = core_reset
+STATE_BAD_FAILURE_coefficient_no_reset = FAIL .*u_stage3\.u_pe1\.u_reset_check: coefficient c_i\[[01]\] is [0-9a-f]* just after
+STATE_BAD_RUN_tap_shift_first_read = core_reset
+STATE_BAD_FAILURE_tap_shift_first_read = FAIL .*u_stage2\.u_tap_line\.u_shift_check
+STATE_BAD_RUN_stage3_long_drain = enable
+STATE_BAD_FAILURE_stage3_long_drain = FAIL .*u_stage3\.u_seq\.u_pace_check
+check-state-bad: $(STATE_BAD_CASES:%=check-state-bad-%)
+	@echo "PASS the state check failed every deliberate bug, as expected"
+
+check-state-bad-%: tests/cases/%.patch
+	@rm -rf $(STATE_BAD_DIR)/$*
+	@mkdir -p $(STATE_BAD_DIR)/$*
+	@cp -r rtl $(STATE_BAD_DIR)/$*/
+	@patch -s -p1 -d $(STATE_BAD_DIR)/$* < $<
+	@echo "checking $(STATE_BAD_DIR)/$* in run $(STATE_BAD_RUN_$*)"
+	@if $(call run_simulation,$(STATE_BAD_DIR)/$*,cma_tb,$(RTL_SOURCES:rtl/%=$(STATE_BAD_DIR)/$*/rtl/%) $(STATE_SOURCES),+test=$(STATE_BAD_RUN_$*)) \
+	    > $(STATE_BAD_DIR)/$*/run.log 2>&1; then \
+	  echo "FAIL the state check passed $*"; exit 1; \
+	fi
+	@grep -h "$(STATE_BAD_FAILURE_$*)" $(STATE_BAD_DIR)/$*/simulation.log | head -2
+	@grep -q "$(STATE_BAD_FAILURE_$*)" $(STATE_BAD_DIR)/$*/simulation.log || { echo "FAIL the run of $* ended without the expected failure"; exit 1; }
+	@echo "PASS the state check failed $*, as expected ($$(grep -c 'FAIL ' $(STATE_BAD_DIR)/$*/simulation.log) failed checks)"
