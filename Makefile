@@ -22,7 +22,7 @@ signoff-early: $(FLOW_DIR)/5_scan_stitch.odb
 # Everything CI checks on a clean checkout
 ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad check-rail-pieces-bad \
-    check-power-sources check-power-sources-bad
+    check-power-sources check-power-sources-bad check-state check-state-bad
 	@echo "CI PASS"
 
 # Whole sign-off of the routed design, then the project's own checks
@@ -33,7 +33,8 @@ signoff: gds views check-power-sources
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-em check-rail-pieces check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
-	    check-floorplan check-views check-views-bad figures figures-bad EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
+	    check-floorplan check-views check-views-bad figures figures-bad check-state check-state-bad \
+	    EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
 	exit $$status
 
 # Hand-off views of the routed block

@@ -55,8 +55,9 @@ took 342 s and the mutants 948 s. It gave the same verdicts as mutants-02.
 ``make test THREADS=4 SIGNOFF_CORES=4`` then ran on the same commit in
 25 min 23 s. Design, bench, coverage (529 of 529 lines, 257 of 257 branches)
 and mutants passed, with the mutant verdicts above. The lock item failed on
-``signoff/cma_top.limits.toml``, because this clone's copy predates the
-locked one (64,000 cells there against 92,000, and no die area goal).
+``signoff/cma_top.limits.toml``, because commit 95996d9 branched off before
+commit 0a16941 copied the new limits (64,000 cells there against 92,000, and
+no die area goal). The release run checks the lock again.
 
 Each survivor's proof log in ``mutants/proofs`` is empty. The proof runs
 under a CPU limit of 20 s (``prlimit --cpu=20`` in its ``.cmd`` file) and
