@@ -119,12 +119,4 @@ if {[dict exists $power Total]} {
 }
 
 # Finish the report
-set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
-lappend lines "" [format "Measured in %.1f s." $seconds]
-foreach failure $failures { lappend lines "FAIL $failure" }
-file mkdir [file dirname $::env(FIGURES_REPORT)]
-set output [open $::env(FIGURES_REPORT) w]
-puts $output [join $lines \n]
-close $output
-puts [format "wrote %s in %.1f s" $::env(FIGURES_REPORT) $seconds]
-report_verdict "power figures"
+finish_report $::env(FIGURES_REPORT) $lines $started "power figures"

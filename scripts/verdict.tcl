@@ -12,3 +12,16 @@ proc report_verdict {check} {
     }
     puts "$check check passed"
 }
+
+# Write a figure report with its time and faults, then give the verdict
+proc finish_report {path lines started check} {
+    set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+    lappend lines "" [format "Measured in %.1f s." $seconds]
+    foreach failure $::failures { lappend lines "FAIL $failure" }
+    file mkdir [file dirname $path]
+    set output [open $path w]
+    puts $output [join $lines \n]
+    close $output
+    puts [format "wrote %s in %.1f s" $path $seconds]
+    report_verdict $check
+}
