@@ -1,49 +1,76 @@
 Integration notes
 =================
 
-``cma_top`` is delivered as a hard block for the monitor's top level. This
-document gives what you need to place it, feed it, connect it and time it.
-The ports and their behaviour are in ``doc/interface.rst``.
+``cma_top`` is delivered as a hard block for the monitor's top level. It sits
+north of the down-converter and the spectrum-capture block, takes its samples
+and sends its results across its south edge, and is fed from the chip's
+TopMetal2 at five taps per supply net along its north edge. This document gives
+what you need to place it, feed it, connect it, time it and test it. The ports
+and their behaviour are specified in ``doc/interface.rst``.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-``build/views/``.
+The text views are committed under ``views/``. ``make views`` writes them
+again from the routed database into ``build/views/``, with the layout, the
+netlist and the parasitics, and ``make views-update`` copies the text views
+back into ``views/``. The sign-off proves that each committed text view equals
+the one that the release build wrote (its ``rebuilt`` check, with Liberty
+figures allowed to differ by 1% or 0.5 ps).
 
-.. list-table::
+.. list-table:: Committed views
    :header-rows: 1
 
    * - View
      - File
-   * - Layout
-     - ``cma_top.gds``
    * - Abstract
-     - ``cma_top.lef``
-   * - Timing at the slow and fast corners
-     - ``cma_top_slow_1p08V_125C.lib``, ``cma_top_fast_1p32V_m40C.lib``
-   * - Scan-inserted netlist
-     - ``cma_top.v``
-   * - Parasitics at the slow and fast corners
-     - ``cma_top_slow.spef``, ``cma_top_fast.spef``
-   * - Constraints of both modes
-     - ``cma_top.func.sdc``, ``cma_top.shift.sdc``
-   * - Pin file
-     - ``flow/cma_top.pins``
-   * - IR drop and current density at peak load
-     - ``runs/em-ir.txt``, ``runs/rail-model.txt``
+     - ``views/cma_top.lef``
+   * - Timing models, functional mode
+     - ``views/cma_top_slow_1p08V_125C.lib``, ``views/cma_top_fast_1p32V_m40C.lib``
+   * - Constraints of each mode and corner
+     - ``views/cma_top_func_slow_1p08V_125C.sdc``, ``views/cma_top_func_fast_1p32V_m40C.sdc``,
+       ``views/cma_top_shift_slow_1p08V_125C.sdc``, ``views/cma_top_shift_fast_1p32V_m40C.sdc``
+   * - Pins as placed
+     - ``views/cma_top_pins.txt``
+   * - Scan chains
+     - ``views/cma_top_scan.txt``
 
-The Liberty views are written one corner to a session, since a session with
-both corners loaded gives the fast view the slow clock-to-output and hides
-hold misses at the top.
+.. list-table:: Build outputs of ``make views``
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout, with supply pins and labels on TopMetal1
+     - ``build/views/cma_top.gds``
+   * - Routed DEF
+     - ``build/views/cma_top.def``
+   * - Scan-inserted netlist
+     - ``build/views/cma_top.v``
+   * - Parasitics of each corner
+     - ``build/views/cma_top_slow_1p08V_125C.spef``, ``build/views/cma_top_fast_1p32V_m40C.spef``
+   * - SHA-256 sums of all of the above and the text views
+     - ``build/views/SHA256SUMS``
+
+The netlist, GDS, DEF and SPEF are not committed. A release record gives
+their SHA-256 sums (``runs/release-1.0.rst``). IR drop and current density at
+peak load are in ``runs/em-ir.txt`` and ``runs/rail-model.txt``.
+
+The timing models are written one corner to a session, since a session with
+both corners loaded gives the fast model the slow clock-to-output and hides
+hold misses at the top. They are written under the sign-off's conditions, so
+that they give the signed-off port timing: the routed layout is extracted once
+with the kit's nominal rules, its capacitance is scaled by 1.12 at the slow
+corner and by 0.88 at the fast one, and the cells and SRAM are read from the
+library revision that the sign-off uses. The models carry the block's 5% on-chip
+variation in their arcs, so do not derate the block instance again at the top.
 
 Placement
 ---------
 
 The outline is a rectangle of 2,195.52 x 1,568.70 um with the long side
-south. The block must be placed in R0 or MY, so that its buses face the
-down-converter and the capture block south of it and its supply taps face
-north.
+south. Place the block in R0 only. Its south pins follow the order of the
+neighbours' pins from west to east, and a mirrored block (MY) would reverse it.
+The abstract has no SYMMETRY statement, so a placer keeps it in R0.
 
 .. list-table::
    :header-rows: 1
@@ -52,49 +79,227 @@ north.
      - Pins
      - Layer
    * - South
-     - ``in_strobe``, ``in_sample``, the three captured buses with their
-       valids, ``res_valid``, ``res_data``, in the neighbours' order
+     - ``in_strobe``, ``in_sample[95:0]``, ``cap1_valid``, ``cap1_data[23:0]``,
+       ``cap2_valid``, ``cap2_data[23:0]``, ``cap3_valid``, ``cap3_data[23:0]``,
+       ``res_valid``, ``res_data[95:0]``, from west to east
      - Metal4
    * - West
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, the ring, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+       ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - Metal3
+   * - North
+     - ``VDD`` and ``VSS``, five taps each
+     - TopMetal1
 
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply
-straps. Keep top-level routing off TopMetal1 and below over the block.
+``views/cma_top_pins.txt`` gives each pin's box in microns. The block uses
+Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and its
+abstract obstructs Metal1 to TopMetal1 over the whole outline, except for the
+supply pins. Keep top-level routing off TopMetal1 and below over the block.
 TopMetal2 is free except at the supply taps.
 
 Supply
 ------
 
-Each supply net (``VDD``, ``VSS``) is fed at five taps along the north edge,
-where the chip's TopMetal2 lands on the block's TopMetal1 straps through
-TopVia2. The taps are at y = 1,566.70 um, VDD at x = 240.08, 640.08, 1,140.08,
-1,540.08 and 1,940.08 um and VSS 50 um east of each. The block has no supply
-pins of its own, so the sign-off feeds it at these points alone.
+Each supply net is fed at five taps on the north edge. A tap is a supply pin,
+a 6 x 6 um box on the north end of a TopMetal1 strap, where the chip's
+TopMetal2 lands through TopVia2. The abstract gives them as ``USE POWER`` and
+``USE GROUND`` pins, and the GDS carries them as pin shapes with the labels
+``VDD`` and ``VSS`` on TopMetal1, so that the top level can connect them and
+check them by LVS.
 
-The requirements allow 2% of static drop per rail at 1.25 times peak power.
-That budget covers the block's own grid, from the taps down to the cell
-rails. The chip's TopMetal2 network and package come on top of it and need a
-budget of their own.
+.. list-table:: Supply taps (pin boxes in um)
+   :header-rows: 1
+
+   * - Net
+     - x range of each tap
+     - y range
+   * - ``VDD``
+     - 237.08 to 243.08, 637.08 to 643.08, 1,137.08 to 1,143.08,
+       1,537.08 to 1,543.08, 1,937.08 to 1,943.08
+     - 1,562.70 to 1,568.70
+   * - ``VSS``
+     - 287.08 to 293.08, 687.08 to 693.08, 1,087.08 to 1,093.08,
+       1,487.08 to 1,493.08, 1,887.08 to 1,893.08
+     - 1,562.70 to 1,568.70
+
+The sign-off feeds each net at these ten points alone. The requirements allow
+2% of static drop per rail at 1.25 times peak power. That budget covers the
+block's own grid, from the taps down to the cell rails. The chip's TopMetal2
+network and package come on top of it and need a budget of their own.
+
+Use the current of each tap for the chip's own current density check of its
+TopMetal2 and TopVia2. ``make figures`` takes it from the sign-off's static
+IR solution at peak power (the workload run at the typical corner), as the
+current that leaves each tap's box into the grid. Current scales with power,
+so the column at 1.25 times peak is the first times 1.25. The five taps of
+each net add up to the net's current within 0.02%.
+
+.. list-table:: Supply current of each tap, run release-1.0
+   :header-rows: 1
+
+   * - Tap (VDD x, VSS x in um)
+     - VDD at peak (mA)
+     - VDD at 1.25 x peak (mA)
+     - VSS at peak (mA)
+     - VSS at 1.25 x peak (mA)
+   * - 1 (240.08, 290.08)
+     - 9.951
+     - 12.439
+     - 10.570
+     - 13.212
+   * - 2 (640.08, 690.08)
+     - 12.630
+     - 15.788
+     - 12.760
+     - 15.950
+   * - 3 (1,140.08, 1,090.08)
+     - 11.540
+     - 14.425
+     - 10.920
+     - 13.650
+   * - 4 (1,540.08, 1,490.08)
+     - 10.840
+     - 13.550
+     - 10.680
+     - 13.350
+   * - 5 (1,940.08, 1,890.08)
+     - 10.260
+     - 12.825
+     - 10.300
+     - 12.875
+   * - Net
+     - 55.221
+     - 69.026
+     - 55.230
+     - 69.038
+
+Power
+-----
+
+Peak power is the workload run of the testbench in steady state: adaptation
+in all three stages on four full-scale sources of random phase at N = 256.
+The sign-off measures it at the typical corner. ``make figures`` measures it
+at the slow and fast corners with the same switching activity, on the views'
+libraries and parasitics.
+
+.. list-table:: Power at peak load, run release-1.0
+   :header-rows: 1
+
+   * - Corner
+     - Peak power (mW)
+     - Leakage (mW)
+     - Supply current at peak (mA)
+   * - Typical, 1.20 V, 25 C (sign-off)
+     - 66.28
+     - 0.014
+     - 55.23
+   * - Slow, 1.08 V, 125 C
+     - 53.75
+     - 0.066
+     - 49.77
+   * - Fast, 1.32 V, -40 C
+     - 81.17
+     - 0.031
+     - 61.50
+
+Note that the corner figures leave the SRAMs' read data nets at zero
+activity (576 nets and 8 buffers behind them), because the kit's SRAM model
+times those outputs from the clock and the timer then takes no activity for
+them. The sign-off's typical figure has them.
 
 Clocks and resets
 -----------------
 
 ``clk`` enters at the middle of the west edge and drives the block's own
-trunk in the west channel. The block's insertion delay at each corner is in
-its Liberty views. ``ring_clk`` is asynchronous to ``clk``, so the top needs
-no skew control between them.
+trunk in the west channel. ``ring_clk`` is asynchronous to ``clk``, so the top
+needs no skew control between them. The insertion delay of each clock is in
+the timing models (``min_clock_tree_path`` and ``max_clock_tree_path`` on the
+clock pins) and in the table below, which ``make figures`` measures on the
+views' libraries and parasitics. A pin's delay there is the mean of its early
+and late arrival. The SRAM clock pins are clocked about 1.1 ns (slow) ahead of
+the registers on purpose, for the SRAMs' input hold, and are left out of the
+register figures.
+
+.. list-table:: Clock insertion delay from the clock port (ns), run release-1.0
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers: min, max, mean
+     - Global skew
+     - Port registers: min, max, skew
+     - SRAM clock pins: min, max
+   * - ``clk``, slow
+     - 1.926, 2.113, 2.027
+     - 0.187
+     - 1.959, 2.073, 0.114
+     - 0.779, 1.043
+   * - ``clk``, fast
+     - 0.835, 0.964, 0.907
+     - 0.129
+     - 0.857, 0.926, 0.070
+     - 0.377, 0.496
+   * - ``ring_clk``, slow
+     - 0.871, 0.883, 0.878
+     - 0.011
+     - no port registers on ``in_*``, ``cap*`` or ``res_*``
+     -
+   * - ``ring_clk``, fast
+     - 0.351, 0.361, 0.358
+     - 0.010
+     -
+     -
+
+The port registers are the 97 that ``in_*`` feeds and the 172 that drive
+``cap*`` and ``res_*``. Their largest distance from the registers' mean is
+68 ps at the slow corner and 50 ps at the fast one.
 
 Both resets are asynchronous and active low, and each is synchronized inside
-the block. Release ``rst_n`` only with ``ring_clk`` running, because the core
-waits for a configuration transfer from the ring after every core reset.
+the block. Bring the block up in this order:
+
+#. Hold ``rst_n`` and ``ring_rst_n`` low, with ``test_mode`` and ``scan_en``
+   at 0, and start ``clk`` and ``ring_clk``.
+#. Release ``ring_rst_n``, then ``rst_n``. After its own reset the core asks
+   the ring for one transfer of the ring's configuration, so ``ring_clk`` must
+   run from the release of ``rst_n`` on.
+#. Write the configuration frame into the ring (64 bits, bit 0 first, on
+   ``ring_in`` with ``ring_shift``) and pulse ``ring_load``. Each load starts
+   one more transfer.
+#. Start the samples. Strobes are ignored and counted in ``dropped`` until the
+   core has captured its first transfer, and the first accepted sample starts
+   a block.
+
+A ring reset alone leaves the core's settings and traffic as they are. A core
+reset alone loses the blocks in flight and takes the next transfer from the
+ring, so the ring keeps its configuration for it.
+
+Timing at the top
+-----------------
+
+Read ``views/cma_top.lef`` and the timing model of the corner, and constrain
+the block's pins with ``views/cma_top_func_<corner>.sdc``, or with your own
+budgets. The SDC files hold plain numbers and source no other file. The
+block's port budgets count from the clock arrival at its registers, and in
+these files that arrival is already added to each input delay and taken
+from each output delay, so that they count from the clock port as a top-level
+tool expects. The shift-mode files do the same at the 20 MHz shift clock.
+
+``make check-views`` reads the committed abstract, models and functional
+SDC into a top level that holds the block alone, and compares the worst
+slack of each port group with the block's own sign-off at each corner. At the
+inputs the two must agree within 10 ps. At the outputs the views may read
+lower by up to 100 ps (or higher by up to 10 ps), because the sign-off removes the pessimism of the clock path
+that a launching register shares with the reference register, which a model
+cannot remove. The comparison of the release is in ``runs/release-1.0.rst``.
 
 Test
 ----
 
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 20 MHz
-and ``test_mode`` hands both resets straight to the tester. There are eight
-chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on
-``ring_clk`` (bit 8). ``make check-scan`` shifts a known pattern through every
-chain of the final netlist.
+and ``test_mode`` hands both resets straight to the tester, past their
+synchronizers. Capture runs with ``scan_en`` = 0 and ``test_mode`` = 1. There
+are eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``, 873 or 874
+flip-flops each) and one on ``ring_clk`` (bit 8, 203 flip-flops).
+``views/cma_top_scan.txt`` lists each chain's flip-flops in order from
+``scan_in`` to ``scan_out``, for ATPG at the top. Every link is
+non-inverting, and ``scan_out`` is held low outside shift. ``make check-scan``
+shifts a known pattern through every chain of the final netlist.

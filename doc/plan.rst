@@ -697,5 +697,8 @@ The table by unit comes from a run that keeps every module apart, and the flat
 run shares some logic across module edges. The requirements give about 32,000
 placed cells. P = 2 comes nearest that figure, and the design stays above it at
 either P, so the specification's planned size is the measured 45,968 cells
-after synthesis, and the design is neither padded nor cut. The scan-inserted
+after synthesis, and the design is neither padded nor cut. The requirements'
+figure was an estimate. The routed design of release 1.0 places 54,365
+cells, 43,916 of them without buffers and ties, and the limits hold the size
+to a ceiling of 92,000. The scan-inserted
 cells take 825,231 um2 at the floorplan (1,032,308 um2 at P = 3).

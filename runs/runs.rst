@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per layout run that reached a stage. Verification runs have their own
-records (``mutants-01.rst``, ``mutants-02.rst``). Runs up to release-02 are
+records (``mutants-01.rst``, ``mutants-02.rst``, ``mutants-03.rst``). Runs up to release-02 are
 of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
 itself (``make signoff SIGNOFF_FLAGS=--record``), from run release-04, and
@@ -155,3 +155,15 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 0
      - 924,083
      - ``release-04.rst``
+   * - release-1.0
+     - a2351c2
+     - GDS and views, whole sign-off with ``--release`` from a clean
+       checkout, SIGNOFF PASS with nothing pending, every project check
+       passed
+     - +0.643 at sign-off
+     - 0
+     - +0.059 at sign-off
+     - 0
+     - 0
+     - 924,083
+     - ``release-1.0.rst``
