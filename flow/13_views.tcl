@@ -1,7 +1,6 @@
 # Hand-off views of one corner
 
 source flow/setup.tcl
-source flow/corners.tcl
 source flow/scan_trace.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
@@ -25,11 +24,11 @@ proc stamp_view {path open close title} {
 # Read the routed block with this corner alone
 # A session with both corners loaded would give the fast view the slow
 # clock-to-output and hide hold misses at the top. The libraries and the
-# parasitics are those of the sign-off, the flow's own platform revision of
-# the kit's cells and SRAM and one nominal extraction scaled for the
-# corner, so that the model
-# gives the signed-off port timing. The flow's stages time with the kit's
-# later revision, which reads up to 0.26 ns worse inside the block.
+# parasitics are those of the sign-off (the flow scripts' platform revision
+# of the kit's cells and SRAM, and one nominal extraction scaled for the
+# corner), so that the model gives the signed-off port timing. The flow's
+# stages time with the kit's later revision, which reads up to 0.26 ns worse
+# inside the block.
 set platform_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_liberty $platform_libs/sg13g2_stdcell_$corner_name.lib
