@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test ci signoff signoff-early views views-update
+.PHONY: test ci signoff signoff-early signoff-kit-libraries views views-update
 
 # Lock, design description, testbench, mutants and coverage, as CI runs them
 test:
@@ -36,6 +36,10 @@ signoff: gds views check-power-sources
 	    check-floorplan check-views check-views-bad figures figures-bad check-state check-state-bad \
 	    EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
 	exit $$status
+
+# Timing of the routed block with the kit's current cell libraries
+signoff-kit-libraries:
+	$(SIGNOFF) run signoff/cma_top.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries
 
 # Hand-off views of the routed block
 # Each corner's views are written in a session of its own. The text views
