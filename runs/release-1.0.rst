@@ -177,6 +177,31 @@ The worst supply tap carries 12.63 mA (VDD, x = 640.08 um) and 12.76 mA
 (VSS, x = 690.08 um) at peak, 15.79 and 15.95 mA at 1.25 times peak, and the
 five taps of each net add up to its current within 0.02%.
 
+Timing with the kit's current libraries
+---------------------------------------
+
+The sign-off times the cells with its own copy of the kit's libraries
+(revision 0.1.3), while the flow closes timing on the kit's current ones
+(revision 0.1.4), which read slower. After the release, ``make
+signoff-kit-libraries`` (commit ef64fc1) timed the same routed layout with
+the kit's current libraries in place of the sign-off's copy
+(``signoff/cma_top.kit_libraries.toml``, ``--only timing``, 8 cores,
+230 s). All eight timing checks passed:
+
+.. code-block:: text
+
+   slack | setup/func/slow_1p08V_125C | 0.38392 ns, u_stage2.u_pe1.upd_2$_DFF_PP0_/Q to u_stage2.u_pe1.r_q[14]$_DFFE_PP_/D
+   slack | output_setup/func/slow_1p08V_125C | 1.2442 ns, cap_data_q[2][6]$_DFFE_PP0P_/Q to cap3_data[6]
+   slack | hold/func/slow_1p08V_125C | 0.21571 ns, u_stage1.u_pe0.weight[78]$_DFF_PP0_/Q to u_stage2.u_bank_ctrl.tag_a[50]$_DFFE_PP0P_/SCD
+   slack | hold/func/fast_1p32V_m40C | 0.032495 ns, scan_in[1] to u_stage1.u_pe0.product_b[19]$_DFF_P_/SCD
+   slack | output_hold/func/fast_1p32V_m40C | 0.13759 ns, res_data_q[89]$_DFFE_PP0P_/Q to res_data[89]
+   SIGNOFF PARTIAL cma_top (not signed off): 8 passed
+
+The worst fast hold is a scan input with a minimum input delay of 0. Models
+written from the kit's current libraries were tried against this run and read
+the outputs up to 127 ps lower than it (inputs within 7.4 ps), so the
+committed models stay with the sign-off's libraries.
+
 Decks
 -----
 
