@@ -213,7 +213,12 @@ antenna deck was also run once, by hand and outside ``make``, on the GDS of
 the same layout from the build that wrote the committed views (``klayout -b
 -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc -rd
 input=cma_top.gds -rd topcell=cma_top -rd threads=4``, 24 minutes): its 31
-rule categories gave 0 markers. The stricter copy of that deck was not run.
+rule categories gave 0 markers. A stricter copy of the deck, which gives no
+credit for a diode that joins the net only on a higher metal, was then run
+by hand on this run's own GDS (``build/views/cma_top.gds``, 6 threads, 17
+minutes), and its 31 categories gave 0 markers too. That copy was made at
+run time by editing the kit's deck outside the project, and is not
+committed.
 
 Before and after
 ----------------
