@@ -215,7 +215,7 @@ the same layout from the build that wrote the committed views (``klayout -b
 input=cma_top.gds -rd topcell=cma_top -rd threads=4``, 24 minutes): its 31
 rule categories gave 0 markers. A stricter copy of the deck, which gives no
 credit for a diode that joins the net only on a higher metal, was then run
-by hand on this run's own GDS (``build/views/cma_top.gds``, 6 threads, 17
+by hand on this run's own GDS (``build/views/cma_top.gds``, 6 threads, 18
 minutes), and its 31 categories gave 0 markers too. That copy was made at
 run time by editing the kit's deck outside the project, and is not
 committed.
