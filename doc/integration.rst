@@ -61,8 +61,11 @@ hold misses at the top. They are written under the sign-off's conditions, so
 that they give the signed-off port timing: the routed layout is extracted once
 with the kit's nominal rules, its capacitance is scaled by 1.12 at the slow
 corner and by 0.88 at the fast one, and the cells and SRAM are read from the
-library revision that the sign-off uses. The models carry the block's 5% on-chip
-variation in their arcs, so do not derate the block instance again at the top.
+library revision that the sign-off uses (revision 0.1.3 of the cells). The
+kit's current cells (revision 0.1.4) read slower, and the block's timing
+checks pass with them too (``runs/release-1.0.rst``). The models carry the
+block's 5% on-chip variation in their arcs, so do not derate the block
+instance again at the top.
 
 Placement
 ---------
