@@ -16,6 +16,14 @@ The layout is that of release-04 with the supply taps made pins (commit
 copied again before the run: a cell ceiling of 92,000 and a die area goal of
 3,444,200 um2.
 
+Before the release, the same layout went through ``make signoff`` in the
+working build (run route-07, commit e798c84). The sign-off passed, with the
+nine views proved rebuilt and LVS clean on the new supply pins, but the
+project's rail piece check stopped with ``FAIL VDD has no Metal1 rails``: it
+took the first ``- VDD`` of the DEF, which was now the supply pin and not the
+special net. Commit 337b5c4 reads the rails from the special nets only, and
+the check passed again, as it does in this run.
+
 .. image:: release-1.0.png
 
 The supply pins are the ten markers on the north edge, five per net.

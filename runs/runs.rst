@@ -155,6 +155,17 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 0
      - 924,083
      - ``release-04.rst``
+   * - route-07
+     - e798c84
+     - GDS with supply pins and views, whole sign-off in the working build,
+       SIGNOFF PASS; the rail piece check failed to read the new DEF
+     - +0.643 at sign-off
+     - 0
+     - +0.059 at sign-off
+     - 0
+     - 0
+     - 924,083
+     - ``release-1.0.rst``
    * - release-1.0
      - a2351c2
      - GDS and views, whole sign-off with ``--release`` from a clean
@@ -163,6 +174,17 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - +0.643 at sign-off
      - 0
      - +0.059 at sign-off
+     - 0
+     - 0
+     - 924,083
+     - ``release-1.0.rst``
+   * - kit-libraries
+     - ef64fc1
+     - Timing checks of the release-1.0 layout with the kit's current cell
+       libraries, all passed
+     - +0.384 at sign-off
+     - 0
+     - +0.032 at sign-off
      - 0
      - 0
      - 924,083
