@@ -48,32 +48,34 @@ VIEW_DIR := build/views
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 TEXT_VIEWS := cma_top.lef cma_top_pins.txt cma_top_scan.txt $(VIEW_CORNERS:%=cma_top_%.lib) \
               $(foreach mode,func shift,$(VIEW_CORNERS:%=cma_top_$(mode)_%.sdc))
-views: $(VIEW_CORNERS:%=$(VIEW_DIR)/cma_top_%.lib) $(FLOW_DIR)/final.gds
-	@cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/cma_top.gds
-	@cp $(FLOW_DIR)/final.def $(VIEW_DIR)/cma_top.def
+views: $(VIEW_CORNERS:%=$(VIEW_DIR)/cma_top_%.lib) $(LAYOUT_DIR)/final.gds
+	@cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/cma_top.gds
+	@cp $(LAYOUT_DIR)/final.def $(VIEW_DIR)/cma_top.def
 	@cd $(VIEW_DIR) && sha256sum cma_top.gds cma_top.def cma_top.v *.spef $(TEXT_VIEWS) > SHA256SUMS
 	@cat $(VIEW_DIR)/SHA256SUMS
 
 # Sign-off's extraction of the routed layout, which the views are timed on
 # OpenROAD runs it because the router's own extraction gives the clock tree
 # 37 ps less latency than the sign-off's on the same layout.
-$(VIEW_DIR)/cma_top_slow_1p08V_125C.spef: $(FLOW_DIR)/final.def flow/13_parasitics.tcl
+$(VIEW_DIR)/cma_top_slow_1p08V_125C.spef: $(LAYOUT_DIR)/final.def flow/13_parasitics.tcl
 	@mkdir -p $(VIEW_DIR)
-	@echo "extracting $(FLOW_DIR)/final.def"
-	@VIEW_DIR=$(VIEW_DIR) openroad -threads $(THREADS) -no_splash -exit flow/13_parasitics.tcl > $(VIEW_DIR)/parasitics.log 2>&1 \
+	@echo "extracting $(LAYOUT_DIR)/final.def"
+	@FLOW_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) openroad -threads $(THREADS) -no_splash -exit flow/13_parasitics.tcl > $(VIEW_DIR)/parasitics.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/parasitics.log; exit 1; }
 
 $(VIEW_DIR)/cma_top_fast_1p32V_m40C.spef: $(VIEW_DIR)/cma_top_slow_1p08V_125C.spef ;
 
-$(VIEW_DIR)/cma_top_%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/cma_top_%.spef flow/13_views.tcl $(FLOW_CONSTRAINTS) constraints/cma_top.shift.sdc
+$(VIEW_DIR)/cma_top_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/cma_top_%.spef flow/13_views.tcl $(FLOW_CONSTRAINTS) constraints/cma_top.shift.sdc
 	@echo "writing the $* views"
-	@VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) $(call run_layout,flow/13_views.tcl,$(VIEW_DIR)/$*.log)
+	@FLOW_DIR=$(LAYOUT_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) VIEW_GOAL="$(VIEW_GOAL)" $(call run_layout,flow/13_views.tcl,$(VIEW_DIR)/$*.log)
 
 # Renew the committed text views from the built ones
+COMMITTED_VIEWS ?= views
+VIEW_GOAL ?= make views
 views-update: views
-	@mkdir -p views
-	@cd $(VIEW_DIR) && cp $(TEXT_VIEWS) $(CURDIR)/views/
-	@git status --short views
+	@mkdir -p $(COMMITTED_VIEWS)
+	@cd $(VIEW_DIR) && cp $(TEXT_VIEWS) $(CURDIR)/$(COMMITTED_VIEWS)/
+	@git status --short $(COMMITTED_VIEWS)
 
 # Port slack of the committed views in a top level of their own, against the
 # sign-off's port slack of the same corner
@@ -83,7 +85,7 @@ check-views:
 	@mkdir -p $(CHECK_DIR)/views
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	  echo "comparing the views at $$corner"; \
-	  VIEW_CORNER=$$corner VIEW_DIR=views VIEW_LIBRARY=views/cma_top_$$corner.lib \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(COMMITTED_VIEWS) VIEW_LIBRARY=$(COMMITTED_VIEWS)/cma_top_$$corner.lib \
 	  SIGNOFF_TIMING=$(EM_SIGNOFF_DIR)/timing/func/$$corner COMPARE_REPORT=$(CHECK_DIR)/views/compare_$$corner.txt \
 	  $(COMPARE_VIEWS) > $(CHECK_DIR)/views/compare_$$corner.log 2>&1 || status=1; \
 	  cat $(CHECK_DIR)/views/compare_$$corner.txt 2>/dev/null || { tail -5 $(CHECK_DIR)/views/compare_$$corner.log; status=1; }; \
@@ -92,7 +94,7 @@ check-views:
 # The fast corner's model against the slow corner's sign-off, which must fail
 check-views-bad:
 	@mkdir -p $(CHECK_DIR)/views
-	@if VIEW_CORNER=slow_1p08V_125C VIEW_DIR=views VIEW_LIBRARY=views/cma_top_fast_1p32V_m40C.lib \
+	@if VIEW_CORNER=slow_1p08V_125C VIEW_DIR=$(COMMITTED_VIEWS) VIEW_LIBRARY=$(COMMITTED_VIEWS)/cma_top_fast_1p32V_m40C.lib \
 	    SIGNOFF_TIMING=$(EM_SIGNOFF_DIR)/timing/func/slow_1p08V_125C COMPARE_REPORT=$(CHECK_DIR)/views/compare_bad.txt \
 	    $(COMPARE_VIEWS) > $(CHECK_DIR)/views/compare_bad.log 2>&1; then \
 	  echo "FAIL the view comparison passed the fast model against the slow sign-off"; exit 1; \

@@ -5,8 +5,9 @@ CHECK_DIR := build/checks
 
 # Netlist under check
 # The routed netlist is taken once it exists, the placed one before that.
-NETLIST_STAGE ?= $(if $(wildcard $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v),final,6_detail_place)
-CHECK_NETLIST = $(FLOW_DIR)/$(NETLIST_STAGE).v
+NETLIST_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v),final,6_detail_place)
+CHECK_NETLIST = $(LAYOUT_DIR)/$(NETLIST_STAGE).v
+CHECK_RTL ?= $(RTL_SOURCES)
 SCAN_REPORT = $(FLOW_DIR)/scan_chains.txt
 
 # Scan shift through every chain
@@ -31,7 +32,7 @@ check-scan-bad: $(CHECK_NETLIST) $(FLOW_DIR)/5_scan_stitch.odb
 # Unknown control outputs after reset, in the RTL and the netlist
 check-reset-x: $(CHECK_NETLIST)
 	@echo "checking the RTL"
-	@$(call run_simulation,$(CHECK_DIR)/reset/rtl,reset_x_tb,$(RTL_SOURCES) tb/reset/reset_x_tb.sv,)
+	@$(call run_simulation,$(CHECK_DIR)/reset/rtl,reset_x_tb,$(CHECK_RTL) tb/reset/reset_x_tb.sv,)
 	@echo "checking $(CHECK_NETLIST)"
 	@$(call run_simulation,$(CHECK_DIR)/reset/netlist,reset_x_tb,$(CHECK_NETLIST) tb/reset/reset_x_tb.sv,)
 
@@ -54,7 +55,7 @@ check-reset-x-bad:
 # OpenROAD runs the script because it finds tcllib's json package, which the
 # router's Tcl does not.
 EM_SIGNOFF_DIR ?= build/signoff/cma_top
-EM_DEF ?= $(FLOW_DIR)/final.def
+EM_DEF ?= $(LAYOUT_DIR)/final.def
 EM_DIR = $(CHECK_DIR)/em
 CHECK_EM = openroad -threads $(THREADS) -no_splash -exit scripts/check_em.tcl
 check-em:
@@ -135,12 +136,12 @@ check-rail-model-bad:
 # The checks are bound into the PEs, tap lines and sequencers, so the bench
 # that the sign-off compiles stays free of references into the design.
 STATE_DIR = $(CHECK_DIR)/state
-STATE_SOURCES = model/cma_model.sv tb/cma_tb.sv tb/state/state_checks.sv
+STATE_SOURCES ?= model/cma_model.sv tb/cma_tb.sv tb/state/state_checks.sv
 .PHONY: check-state check-state-bad
 
 # One bench run with the checks bound in, printing all but the block lines
 define state_run
-	@$(call run_simulation,$(STATE_DIR)/$(1),cma_tb,$(RTL_SOURCES) $(STATE_SOURCES),+test=$(1) $(2)) \
+	@$(call run_simulation,$(STATE_DIR)/$(1),cma_tb,$(CHECK_RTL) $(STATE_SOURCES),+test=$(1) $(2)) \
 	  | grep -v "^\["; test "$$(cat $(STATE_DIR)/$(1)/simulation.status)" = 0 || { echo "FAIL the state check in run $(1)"; exit 1; }
 endef
 

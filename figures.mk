@@ -47,14 +47,14 @@ figures-clocks: $(FIGURES_CORNERS:%=figures-clocks-%)
 .PHONY: $(FIGURES_CORNERS:%=figures-clocks-%)
 $(FIGURES_CORNERS:%=figures-clocks-%): figures-clocks-%:
 	@echo "measuring the clocks at the $* corner"
-	$(call run_figures,$(call corner_inputs,$*) FIGURES_DB=$(FLOW_DIR)/final.odb \
+	$(call run_figures,$(call corner_inputs,$*) FIGURES_DB=$(LAYOUT_DIR)/final.odb \
 	  FIGURES_REPORT=$(FIGURES_DIR)/clocks_$*.txt $(FIGURES_CLOCKS),clocks_$*)
 
 # Current of each supply tap in the sign-off's IR solution
 FIGURES_TAPS = python3 scripts/tap_currents.py $(FLOW_DIR)/power_sources.toml
 figures-taps:
 	@echo "measuring the supply taps"
-	$(call run_figures,$(FIGURES_TAPS) $(FIGURES_SIGNOFF)/ir $(FIGURES_SIGNOFF)/report.json $(FLOW_DIR)/final.def \
+	$(call run_figures,$(FIGURES_TAPS) $(FIGURES_SIGNOFF)/ir $(FIGURES_SIGNOFF)/report.json $(LAYOUT_DIR)/final.def \
 	  $(FIGURES_DIR)/taps.txt,taps)
 
 # Leakage and peak power at both corners, with the workload's activity
@@ -65,7 +65,7 @@ figures-power: $(FIGURES_CORNERS:%=figures-power-%)
 .PHONY: $(FIGURES_CORNERS:%=figures-power-%)
 $(FIGURES_CORNERS:%=figures-power-%): figures-power-%:
 	@echo "measuring the power at the $* corner"
-	$(call run_figures,$(call corner_inputs,$*) FIGURES_LEFS="$(figures_lefs)" FIGURES_DEF=$(FLOW_DIR)/final.def \
+	$(call run_figures,$(call corner_inputs,$*) FIGURES_LEFS="$(figures_lefs)" FIGURES_DEF=$(LAYOUT_DIR)/final.def \
 	  FIGURES_VOLTS=$(corner_volts_$*) FIGURES_ACTIVITY=$(FIGURES_SIGNOFF)/activity/activity.tcl \
 	  FIGURES_REPORT=$(FIGURES_DIR)/power_$*.txt $(FIGURES_POWER),power_$*)
 
@@ -91,11 +91,11 @@ figures-clocks-bad:
 	@echo "cutting $(VIEW_DIR)/cma_top_slow_1p08V_125C.spef after half of its nets"
 	@nets=$$(grep -c '^\*D_NET' $(VIEW_DIR)/cma_top_slow_1p08V_125C.spef); \
 	  awk -v keep=$$((nets / 2)) '/^\*D_NET/ && ++count > keep { exit } { print }' $(VIEW_DIR)/cma_top_slow_1p08V_125C.spef > $(BAD_SPEF)
-	$(call expect_failure,$(call corner_inputs,slow) FIGURES_SPEF=$(BAD_SPEF) FIGURES_DB=$(FLOW_DIR)/final.odb \
+	$(call expect_failure,$(call corner_inputs,slow) FIGURES_SPEF=$(BAD_SPEF) FIGURES_DB=$(LAYOUT_DIR)/final.odb \
 	  FIGURES_REPORT=$(FIGURES_BAD_DIR)/clocks_half_spef.txt $(FIGURES_CLOCKS),$(FIGURES_BAD_DIR)/clocks_half_spef.log,\
 	  .* clock nets lack parasitics,clock figures on a SPEF without the clock nets)
 	$(call expect_failure,$(call corner_inputs,slow) FIGURES_SDC=tests/cases/virtual_ring_clock.func.sdc \
-	  FIGURES_DB=$(FLOW_DIR)/final.odb FIGURES_REPORT=$(FIGURES_BAD_DIR)/clocks_virtual_ring.txt $(FIGURES_CLOCKS),\
+	  FIGURES_DB=$(LAYOUT_DIR)/final.odb FIGURES_REPORT=$(FIGURES_BAD_DIR)/clocks_virtual_ring.txt $(FIGURES_CLOCKS),\
 	  $(FIGURES_BAD_DIR)/clocks_virtual_ring.log,clock ring_clk has no register sinks,clock figures without ring_clk)
 
 # A current file with the segments of one VDD tap taken out
@@ -105,7 +105,7 @@ figures-taps-bad:
 	@mkdir -p $(BAD_IR)
 	@python3 tests/cases/drop_tap.py $(FLOW_DIR)/power_sources.toml VDD 2 $(FIGURES_SIGNOFF)/ir/VDD.current.csv $(BAD_IR)/VDD.current.csv
 	@for file in VDD.tcl VSS.tcl VSS.current.csv; do ln -s $(abspath $(FIGURES_SIGNOFF)/ir)/$$file $(BAD_IR)/$$file; done
-	$(call expect_failure,$(FIGURES_TAPS) $(BAD_IR) $(FIGURES_SIGNOFF)/report.json $(FLOW_DIR)/final.def \
+	$(call expect_failure,$(FIGURES_TAPS) $(BAD_IR) $(FIGURES_SIGNOFF)/report.json $(LAYOUT_DIR)/final.def \
 	  $(FIGURES_BAD_DIR)/taps.txt,$(FIGURES_BAD_DIR)/taps.log,VDD tap 2 .* has no segment leaving it,tap currents without one tap)
 
 # An activity file that annotates nothing, made from the workload's own
@@ -114,6 +114,6 @@ figures-power-bad:
 	@mkdir -p $(FIGURES_BAD_DIR)
 	@grep -v '^set "::so::activity(' $(FIGURES_SIGNOFF)/activity/activity.tcl > $(BAD_ACTIVITY)
 	@echo "kept $$(wc -l < $(BAD_ACTIVITY)) lines of $(FIGURES_SIGNOFF)/activity/activity.tcl, without its pins"
-	$(call expect_failure,$(call corner_inputs,slow) FIGURES_LEFS="$(figures_lefs)" FIGURES_DEF=$(FLOW_DIR)/final.def \
+	$(call expect_failure,$(call corner_inputs,slow) FIGURES_LEFS="$(figures_lefs)" FIGURES_DEF=$(LAYOUT_DIR)/final.def \
 	  FIGURES_VOLTS=$(corner_volts_slow) FIGURES_ACTIVITY=$(BAD_ACTIVITY) FIGURES_REPORT=$(FIGURES_BAD_DIR)/power.txt \
 	  $(FIGURES_POWER),$(FIGURES_BAD_DIR)/power.log,.* nets .* have no activity from,power figures with an empty activity file)

@@ -95,10 +95,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/12_gds.py
 	@klayout -b -r flow/12_gds.py > $(FLOW_DIR)/12_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/12_gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/12_gds.log
 
+# Routed layout under check, the flow's own or the ECO's
+LAYOUT_DIR ?= $(FLOW_DIR)
+
 # Clock trunk rule on the routed database
-check-clock-trunk: $(FLOW_DIR)/final.odb
-	@CHECK_DB=$(FLOW_DIR)/final.odb $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_clock_trunk.tcl \
-	  > $(FLOW_DIR)/check_clock_trunk.log 2>&1; status=$$?; grep -v "^\[\|^read\|^generated" $(FLOW_DIR)/check_clock_trunk.log; exit $$status
+check-clock-trunk: $(LAYOUT_DIR)/final.odb
+	@CHECK_DB=$(LAYOUT_DIR)/final.odb $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_clock_trunk.tcl \
+	  > $(LAYOUT_DIR)/check_clock_trunk.log 2>&1; status=$$?; grep -v "^\[\|^read\|^generated" $(LAYOUT_DIR)/check_clock_trunk.log; exit $$status
 
 # The same check on a copy whose trunk lost its rule in two places
 check-clock-trunk-bad: $(FLOW_DIR)/final.odb
@@ -131,11 +134,11 @@ check-ci-bad: $(FLOW_DIR)/5_scan_stitch.odb
 
 # Floorplan and scan targets of the placed design, or of CHECK_STAGE
 CHECK_STAGE ?= 6_detail_place
-CHECK_FLOORPLAN = CHECK_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def CHECK_START_DEF=$(FLOW_DIR)/3_scan_swap.def \
+CHECK_FLOORPLAN = CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def CHECK_START_DEF=$(FLOW_DIR)/3_scan_swap.def \
                   CHECK_REGIONS=$(FLOW_DIR)/regions.tcl openroad -no_splash -exit scripts/check_floorplan.tcl
-check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
-	@$(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan.log 2>&1 || { grep -v "^\[INFO" $(FLOW_DIR)/check_floorplan.log; exit 1; }
-	@grep -v "^\[INFO" $(FLOW_DIR)/check_floorplan.log
+check-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	@$(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || { grep -v "^\[INFO" $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
+	@grep -v "^\[INFO" $(LAYOUT_DIR)/check_floorplan.log
 
 check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	@if FLOW_PINS=tests/cases/swapped.pins $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
@@ -163,8 +166,8 @@ layout-picture: $(FLOW_DIR)/6_detail_place.odb
 
 # Picture of the routed design, and the 640-pixel copy of 64 colours that
 # the run records hold (convert is ImageMagick's)
-route-picture: $(FLOW_DIR)/final.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_PICTURE=$(FLOW_DIR)/final.png \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1
-	convert $(FLOW_DIR)/final.png -resize 640x -colors 64 PNG8:$(FLOW_DIR)/final-small.png
-	@echo "wrote $(FLOW_DIR)/final.png and $(FLOW_DIR)/final-small.png"
+route-picture: $(LAYOUT_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/final.def LAYOUT_PICTURE=$(LAYOUT_DIR)/final.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/route_picture.log 2>&1
+	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 64 PNG8:$(LAYOUT_DIR)/final-small.png
+	@echo "wrote $(LAYOUT_DIR)/final.png and $(LAYOUT_DIR)/final-small.png"

@@ -15,7 +15,7 @@ proc stamp_view {path open close title} {
     close $file
     set file [open $path w]
     puts $file "$open $title $close"
-    puts $file "$open Written by flow/13_views.tcl (make views) from the routed database; do not edit. $close"
+    puts $file "$open Written by flow/13_views.tcl ($::env(VIEW_GOAL)) from the routed database; do not edit. $close"
     puts -nonewline $file $text
     close $file
     puts "wrote $path"
