@@ -96,7 +96,7 @@ foreach region $region_names { set cell_area($region) 0.0 }
 set misplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
     set box [bbox $inst]
     foreach blockage $blockages {
         if {[overlap $box $blockage] > 0} { incr misplaced }
@@ -169,6 +169,27 @@ proc drives_port {net port} {
     return 0
 }
 
+# Input pins that a scan net reaches, through the buffers, delay cells and
+# inverter pairs that hold repair puts on a routed design
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_buf_* - sg13g2_dlygate* { set next [[$inst findITerm X] getNet] }
+            sg13g2_inv_* { set next [[$inst findITerm Y] getNet] }
+            default { set next "" }
+        }
+        if {$next eq ""} {
+            lappend loads $iterm
+        } elseif {$next ne "NULL"} {
+            lappend loads {*}[scan_loads $next]
+        }
+    }
+    return $loads
+}
+
 # Scan chains: eight on clk and one on ring_clk, each from its scan_in to its scan_out
 set chain_domains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk}
 set chained 0
@@ -178,7 +199,7 @@ dict for {bit domain} $chain_domains {
     set length 0
     set tail ""
     while 1 {
-        set links [lsearch -all -inline -not -exact [lmap iterm [net_loads $net] {
+        set links [lsearch -all -inline -not -exact [lmap iterm [scan_loads $net] {
             expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : ""}
         }] ""]
         if {[llength $links] != 1} break
@@ -190,7 +211,7 @@ dict for {bit domain} $chain_domains {
         set net [[$inst findITerm Q] getNet]
     }
     set reaches_port 0
-    foreach iterm [net_loads $net] {
+    foreach iterm [scan_loads $net] {
         set gate [$iterm getInst]
         if {[string match sg13g2_and2_* [[$gate getMaster] getName]] && [drives_port [[$gate findITerm X] getNet] "scan_out\[$bit\]"]} {
             set reaches_port 1
