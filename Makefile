@@ -4,6 +4,7 @@
 include flow.mk
 include checks.mk
 include figures.mk
+include sram-power.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml

@@ -86,6 +86,14 @@ reason = "asserted asynchronously and released through u_core_rst and u_ring_rst
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+# SRAM access power, an estimate from the macro's data sheet
+# The power analysis weights the SRAM model's access energy by independent
+# enable probabilities and finds about 4 uW of it for each macro. The data
+# sheet of RM_IHPSG13_1P_256x48_c2_bm_bist (Power Characteristics) gives
+# 55.14 pJ for an access at the typical corner. At the worst macro's rate in
+# the workload, 2.223% of the cycles, that is 0.169 mW, less the 0.010 mW that
+# the analysis already gives it (make sram-power).
+macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 0.159
 # Five taps per rail on the north edge, as flow/2_power_grid.tcl places them
 sources.VDD = [["TopMetal1", 240.08, 1566.70], ["TopMetal1", 640.08, 1566.70], ["TopMetal1", 1140.08, 1566.70],
                ["TopMetal1", 1540.08, 1566.70], ["TopMetal1", 1940.08, 1566.70]]
