@@ -4,6 +4,8 @@
 include flow.mk
 include checks.mk
 include figures.mk
+include eco.mk
+include eco-bench.mk
 include sram-power.mk
 
 SIGNOFF ?= signoff
@@ -13,8 +15,20 @@ SIGNOFF_CORES ?= 8
 .PHONY: test ci signoff signoff-early signoff-kit-libraries views views-update
 
 # Lock, design description, testbench, mutants and coverage, as CI runs them
-test:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/test
+# The ECO level runs its lock, design description and testbench on the
+# patched copy, alongside the first level's run and with its log printed
+# after it, and its mutants run in make signoff.
+test: eco-sources
+	@mkdir -p build/signoff
+	@$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test-eco \
+	  > build/signoff/test-eco.log 2>&1 & eco=$$!; \
+	status=0; \
+	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/test || status=1; \
+	wait $$eco || status=1; \
+	echo "$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench"; \
+	cat build/signoff/test-eco.log; \
+	exit $$status
 
 # Constraints of the placed design before routing
 signoff-early: $(FLOW_DIR)/5_scan_stitch.odb
@@ -26,16 +40,20 @@ ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan ch
     check-power-sources check-power-sources-bad check-state check-state-bad
 	@echo "CI PASS"
 
-# Whole sign-off of the routed design, then the project's own checks
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. The project's
-# checks run even when the sign-off fails, and either failing fails the goal.
+# Whole sign-off of both levels, each followed by the project's own checks
+# Release 1.0 (cma_top) is signed off first, then its ECO (cma_top_eco).
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs. The project's
+# checks run even when a sign-off fails, and any failure fails the goal.
 SIGNOFF_FLAGS ?=
-signoff: gds views check-power-sources
+RELEASE_CHECKS := check-em check-rail-pieces check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
+                  check-floorplan check-views check-views-bad figures figures-bad check-state check-state-bad \
+                  sram-power sram-power-bad
+signoff: gds views check-power-sources eco-gds eco-views eco-synth
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-em check-rail-pieces check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
-	    check-floorplan check-views check-views-bad figures figures-bad check-state check-state-bad \
-	    EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
+	$(MAKE) -k $(RELEASE_CHECKS) EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-checks equivalence-eco check-range-bad check-clamp-faults || status=1; \
 	exit $$status
 
 # Timing of the routed block with the kit's current cell libraries
