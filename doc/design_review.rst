@@ -260,6 +260,64 @@ cases, floorplan and size worked through again.
      - Not taken, for the reason given below.
      - ``make check-em``
 
+Review of change 1
+------------------
+
+Release 1.1 moves -2048 to -2047 on the outputs, as an ECO on the routed
+database of release 1.0. The change was read against the requirements and the
+released design, working the 14 clamped values, disabled stages, saturation,
+resets, scan shift, the frozen layout, the cell count and the sign-off
+configuration. The slack into the 14 bit-0 output registers could not be read
+from the release 1.0 reports, so the ECO stage reports it before and after the
+edit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 24
+     - Copying the resynthesized input cones of the output registers brings
+       each bit its own enable multiplexer. The old one then drives nothing:
+       removed, it breaks the frozen placement, and kept, it is a dead load.
+       Taken over whole vectors, 168 multiplexers and the clamp exceed the
+       200-cell target.
+     - Medium
+     - The clamp cells go between the existing data net and the existing
+       multiplexer of the 14 bit-0 registers, by netlist edits, and no cell of
+       release 1.0 is removed. Equivalence proves the result against the
+       resynthesized patched RTL.
+     - ``cma_top_eco`` sign-off: frozen (cells added, moved and removed) and
+       equivalence, and ``make equivalence-eco``
+   * - 25
+     - The locked limits of the ECO level equal those of ``cma_top``, and the
+       locked design description names the release 1.0 RTL, so equivalence of
+       the ECO level against it fails on 12'h800.
+     - Medium
+     - The ECO level has its own design description over the patched copy
+       (``designs/cma_top_eco.json``), and its own targets as goals on the
+       frozen check's figures in ``signoff/cma_top_eco.toml``.
+     - ``cma_top_eco`` sign-off: design, equivalence and goals
+   * - 26
+     - Scan data bypasses the clamp. A walking one in chain 0 makes
+       ``res_data[95:84]`` read 12'h800, so "no -2048 on any output" fails in
+       shift mode.
+     - Low
+     - The range is stated for functional mode.
+     - ``range`` at the ECO level, and ``make check-scan`` on the ECO netlist
+   * - 27
+     - With the documents changed only in the patch, the committed interface
+       of release 1.1 would still allow -2048 at the outputs.
+     - Low
+     - The interface document and the specification are edited in place and
+       give the range of both releases. Only the locked RTL, model and
+       testbench change by patch.
+     - This table, and the output range in the interface document
+
 One further finding was checked and not taken. It read the current limits of
 the cut layers in the technology LEF as per square micron, which would make
 the via limits 28 times lower. The SG13G2 process specification (Section 2.15,

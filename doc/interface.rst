@@ -147,6 +147,29 @@ residuals are the stage-3 residuals r(0) to r(N-1). A stage that the block's
 settings disable emits no captured samples for that block and passes the block
 on unchanged.
 
+Output range. The capture block negates every value that it receives, and
+-2048 has no positive counterpart in 12 bits. From release 1.1 the output
+registers therefore move -2048 (12'h800) to -2047 (12'h801) in each of the 14
+output values: the I and Q of ``cap1_data``, ``cap2_data`` and ``cap3_data``
+and of the four residual branches on ``res_data``. Only bit 0 of such a value
+changes. The data that a stage writes into the next stage's bank, and every
+other value, keep the arithmetic's result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Range of each output value in functional mode
+   * - 1.0
+     - -2048 to +2047
+   * - 1.1
+     - -2047 to +2047
+
+The range holds in functional mode only. Scan shift loads the output
+registers through their scan inputs, past the clamp, so any pattern
+(including 12'h800) can appear on the outputs while ``scan_en`` is high and in
+the capture cycle that follows a shift.
+
 Timing. The last residual of a block leaves on ``res_valid`` at most
 3 x 72 x N + 64 cycles after the ``in_strobe`` of the block's last sample, for
 every block whose samples arrived at least 72 cycles apart. At the nominal

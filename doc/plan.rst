@@ -12,7 +12,7 @@ coefficient per branch.
 The block is one flat level, ``cma_top``, in IHP SG13G2. The core clock
 ``clk`` runs at 137.5 MHz (7.272 ns) and the configuration ring runs on its own
 20 MHz clock ``ring_clk``. It holds 12 single-port SRAM macros
-(``RM_IHPSG13_1P_256x48_c2_bm_bist``) and 45,968 cells after synthesis, against
+(``RM_IHPSG13_1P_256x48_c2_bm_bist``) and 45,956 standard cells after synthesis, against
 the about 32,000 placed cells that the requirements give. The Size section
 compares the two.
 
@@ -277,6 +277,19 @@ zero, and all coefficients zero.
 
 A disabled stage forwards the block unchanged, r[b](n) = x[b](n), keeps its
 weights and coefficients, and raises no capture valid.
+
+Output range. Release 1.0 puts cap and r on the ports as they are, in -2048 to
++2047. Release 1.1 moves -2048 to -2047 in front of the output registers, so
+each of the 14 output values (cap of three stages and r of four branches, I
+and Q) lies in -2047 to +2047 in functional mode::
+
+    out = (v == -2048) ? -2047 : v                 (release 1.1, ports only)
+
+The clamp sets bit 0 when bit 11 is high and bits 10 to 0 are low. It acts on
+the ports alone: the residual written into the next stage's bank, and every
+quantity above, are unchanged. The clamp sits between the data and the load
+enable of the bit-0 output registers, and scan shift loads those registers
+past it, so the range does not hold while shifting.
 
 The bit-true reference model in ``model/`` follows this section line by line.
 
@@ -686,7 +699,7 @@ Size
    * - Ring, crossing, framing
      - 1,150
      - 1,149
-   * - Total after synthesis (flat run)
+   * - Total after synthesis (flat run), the 12 macros included
      - 60,678
      - 45,968
    * - Registers
@@ -696,9 +709,11 @@ Size
 The table by unit comes from a run that keeps every module apart, and the flat
 run shares some logic across module edges. The requirements give about 32,000
 placed cells. P = 2 comes nearest that figure, and the design stays above it at
-either P, so the specification's planned size is the measured 45,968 cells
-after synthesis, and the design is neither padded nor cut. The requirements'
-figure was an estimate. The routed design of release 1.0 places 54,365
-cells, 43,916 of them without buffers and ties, and the limits hold the size
-to a ceiling of 92,000. The scan-inserted
+either P, so the specification's planned size is the measured size after
+synthesis, and the design is neither padded nor cut. The requirements' figure
+was an estimate. Synthesis counts 45,968 instances, the 12 macros among them.
+The sign-off counts the same netlist as 45,956 cells (``synth_cells``) and
+43,916 without its 2,038 buffers and 2 ties (``logic_cells``). The routed
+design of release 1.0 places 54,365 cells, 45,515 of them without buffers and
+ties, and the limits hold the size to a ceiling of 92,000. The scan-inserted
 cells take 825,231 um2 at the floorplan (1,032,308 um2 at P = 3).
