@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per layout run that reached a stage. Verification runs have their own
-records (``mutants-01.rst``, ``mutants-02.rst``, ``mutants-03.rst``). Runs up to release-02 are
+records (``mutants-01.rst``, ``mutants-02.rst``, ``mutants-03.rst`` and, for
+release 1.1, ``range-01.rst``). Runs up to release-02 are
 of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
 itself (``make signoff SIGNOFF_FLAGS=--record``), from run release-04, and
@@ -189,3 +190,49 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 0
      - 924,083
      - ``release-1.0.rst``
+   * - eco-01, try 1
+     - uncommitted draft of the stage in b286289
+     - ECO stage stopped before any edit: no data input found at
+       ``res_data_q[2]``, behind a repair buffer
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco-01.rst``
+   * - eco-01, try 2
+     - uncommitted draft of the stage in b286289
+     - ECO routed, then discarded: the enable taken for data on some bits
+       (fan-out 11 against 8), and nets named as their cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco-01.rst``
+   * - eco-01
+     - b286289
+     - ECO on the routed release 1.0: 70 cells added, none moved or
+       removed; sign-off's logic, timing, layout and deck checks all passed
+     - +0.648 at sign-off
+     - 0
+     - +0.059 at sign-off
+     - 0
+     - 0
+     - 924,769
+     - ``eco-01.rst``
+   * - record-1.1
+     - b286289
+     - Whole sign-off of both levels with ``--record`` and the SRAM access
+       power, SIGNOFF PASS at ``cma_top`` and ``cma_top_eco``; every project
+       check passed
+     - +0.643 (``cma_top``), +0.648 (``cma_top_eco``)
+     - 0
+     - +0.059, +0.059
+     - 0
+     - 0
+     - 924,083, 924,769
+     - ``release-1.1.rst``
+

@@ -12,8 +12,26 @@ cma_top,exceptions,10
 cma_top,hold_slack_ns,0.058966
 cma_top,max_delays_ns,57
 cma_top,period_ns,7.272
-cma_top,power_mw,66.2771
+cma_top,power_mw,68.1851
 cma_top,setup_slack_ns,0.642936
 cma_top,synth_cells,45956
 cma_top,timed_endpoints,36813
 cma_top,wire_length_um,3.44776e+06
+cma_top_eco,bench_cycles_per_sample,72
+cma_top_eco,bench_latency_margin_cycles,3045
+cma_top_eco,bench_latency_margin_n64_cycles,741
+cma_top_eco,bench_power_from_ns,475440
+cma_top_eco,bench_power_to_ns,1.14563e+06
+cma_top_eco,cell_area_um2,924769
+cma_top_eco,core_area_um2,3.22336e+06
+cma_top_eco,die_area_um2,3.44411e+06
+cma_top_eco,excepted_endpoints,6564
+cma_top_eco,exceptions,10
+cma_top_eco,hold_slack_ns,0.058598
+cma_top_eco,max_delays_ns,57
+cma_top_eco,period_ns,7.272
+cma_top_eco,power_mw,68.195
+cma_top_eco,setup_slack_ns,0.647769
+cma_top_eco,synth_cells,45909
+cma_top_eco,timed_endpoints,36813
+cma_top_eco,wire_length_um,3.47269e+06
