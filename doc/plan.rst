@@ -675,6 +675,68 @@ Power activity is recorded only over whole block periods in which all three
 stages are processing, because a window that includes the pipeline's fill and
 drain understates the current.
 
+SRAM access power. The kit's model of the SRAM puts the energy of an access
+on the clock pin, under conditions on ``A_MEN``, ``A_WEN`` and ``A_REN``. The
+power analysis weights each condition by the product of the pins' separate
+probabilities, and since the enables of an access are high together, it finds
+about 4 uW of access power in a macro that spends about 130 uW on accesses.
+The macro's data sheet (``RM_IHPSG13_1P_256x48_c2_bm_bist``, Power
+Characteristics) gives a total typical power of 55.14 uW/MHz at 1.20 V and
+25 C, which is 55.14 pJ for an access. ``make sram-power`` counts the cycles of
+the power window in which ``A_MEN`` is high at a rising clock edge, from the
+sign-off's workload activity:
+
+.. list-table:: SRAM accesses in the power window of 92,160 cycles, run record-1.1
+   :header-rows: 1
+
+   * - Bank (``_hi`` and ``_lo`` alike)
+     - Reads
+     - Writes
+     - Access rate
+     - Added power (mW)
+   * - ``u_stage1.u_bank_a``
+     - 1,324
+     - 512
+     - 1.99%
+     - 0.142
+   * - ``u_stage1.u_bank_b``
+     - 1,236
+     - 639
+     - 2.03%
+     - 0.145
+   * - ``u_stage2.u_bank_a``
+     - 1,258
+     - 768
+     - 2.20%
+     - 0.157
+   * - ``u_stage2.u_bank_b``
+     - 1,302
+     - 512
+     - 1.97%
+     - 0.140
+   * - ``u_stage3.u_bank_a``
+     - 1,279
+     - 512
+     - 1.94%
+     - 0.138
+   * - ``u_stage3.u_bank_b``
+     - 1,281
+     - 768
+     - 2.22%
+     - 0.159
+
+A macro's added power is 55.14 pJ x 137.5 MHz x its access rate, less the
+internal power that the analysis already gives it, so that no access counts
+twice. Leakage and the read data nets stay as the sign-off computes them. The
+sign-off adds one figure to every macro (``[power] macro_mw``), so the worst,
+0.159 mW, is taken, and no macro draws less current from the grid than it does
+in the workload. The 12 macros add 1.91 mW, 0.14 mW over the mean. The figure
+is an estimate. It is the data sheet's typical energy, which equals the kit's
+model for a write with read-through, while the model gives a read 37.82 pJ
+and a write 48.44 pJ, so the access power is about 30% above what the model's
+own energies give. ``make sram-power`` fails when the configured figure is
+below the worst macro's.
+
 Size
 ----
 
