@@ -11,6 +11,7 @@ RANGE_FAILURE := is -2048 in functional mode
 RANGE_BAD_DIR = $(ECO_BENCH_DIR)/range-bad
 check-range-bad: $(ECO_SRC)/applied
 	@rm -rf $(RANGE_BAD_DIR)
+	@mkdir -p $(ECO_BENCH_DIR)
 	@$(call run_simulation,$(RANGE_BAD_DIR),cma_tb,$(RTL_SOURCES) $(ECO_BENCH_SOURCES),+test=range) \
 	  > $(ECO_BENCH_DIR)/range-bad.log 2>&1 || true
 	@if grep -q "^BENCH PASS" $(RANGE_BAD_DIR)/simulation.log; then \
