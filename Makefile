@@ -56,9 +56,10 @@ signoff: gds views check-power-sources eco-gds eco-views eco-synth
 	$(MAKE) -k eco-checks equivalence-eco check-range-bad check-clamp-faults || status=1; \
 	exit $$status
 
-# Timing of the routed block with the kit's current cell libraries
+# Timing of both routed levels with the kit's current cell libraries
 signoff-kit-libraries:
 	$(SIGNOFF) run signoff/cma_top.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries
+	$(SIGNOFF) run signoff/cma_top_eco.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-eco
 
 # Hand-off views of the routed block
 # Each corner's views are written in a session of its own. The text views
