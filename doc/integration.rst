@@ -8,10 +8,64 @@ TopMetal2 at five taps per supply net along its north edge. This document gives
 what you need to place it, feed it, connect it, time it and test it. The ports
 and their behaviour are specified in ``doc/interface.rst``.
 
+Releases
+--------
+
+Two releases of the block are built from this repository, and ``make
+signoff`` signs off both. Release 1.0 (sign-off level ``cma_top``) is the
+design as frozen. Release 1.1 (level ``cma_top_eco``) is release 1.0 with one
+change, made as an ECO on its routed database: every output value lies in
+-2047 to +2047 in functional mode (``doc/interface.rst``, Outputs). Use
+release 1.1 for a new chip. The table gives what changes for the chip between
+the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Output values in functional mode
+     - -2048 to +2047
+     - -2047 to +2047
+   * - Committed views
+     - ``views/``
+     - ``views-eco/``
+   * - Build outputs (GDS, DEF, netlist, SPEF)
+     - ``make views``, into ``build/views/``
+     - ``make eco-views``, into ``build/eco/views/``
+   * - Outline, pins, pin order, supply pins, grid
+     - as placed
+     - unchanged (the abstract differs in its header line only, and the pin
+       list is the same file)
+   * - Cells
+     - as routed
+     - 70 cells added beside the output registers, none moved or removed;
+       412 nets rerouted
+   * - Scan chains
+     - 8 on ``clk``, 1 on ``ring_clk``
+     - unchanged (the same file)
+   * - Clock arrival in the plain SDC
+     - 1.9239 to 2.1264 ns at the slow corner
+     - 0.1 ps later
+   * - Worst output setup slack in the models (slow, fast)
+     - +1.250 ns, +2.671 ns
+     - +1.276 ns, +2.680 ns
+   * - Worst output hold slack in the models (slow, fast)
+     - +0.367 ns, +0.098 ns
+     - +0.369 ns, +0.100 ns
+
+The input and ring port figures of the two models agree within 1.3 ps. For
+a chip that used release 1.0, read the views of ``views-eco/``, time the top
+again with the new models, and run LVS with the new netlist. The floorplan,
+the supply connection and the scan patterns' chain order stay as they were.
+
 Views
 -----
 
-The text views are committed under ``views/``. ``make views`` writes them
+The text views of release 1.0 are committed under ``views/`` and those of
+release 1.1 under ``views-eco/``, with the same file names. The paths below
+are those of release 1.0. ``make views`` writes them
 again from the routed database into ``build/views/``, with the layout, the
 netlist and the parasitics, and ``make views-update`` copies the text views
 back into ``views/``. The sign-off proves that each committed text view equals
@@ -52,8 +106,9 @@ figures allowed to differ by 1% or 0.5 ps).
      - ``build/views/SHA256SUMS``
 
 The netlist, GDS, DEF and SPEF are not committed. A release record gives
-their SHA-256 sums (``runs/release-1.0.rst``). IR drop and current density at
-peak load are in ``runs/em-ir.txt`` and ``runs/rail-model.txt``.
+their SHA-256 sums (``runs/release-1.0.rst``, ``runs/release-1.1.rst``). IR
+drop and current density of release 1.1 at peak load are in
+``runs/em-ir.txt`` and ``runs/rail-model.txt``.
 
 The timing models are written one corner to a session, since a session with
 both corners loaded gives the fast model the slow clock-to-output and hides
@@ -137,7 +192,7 @@ current that leaves each tap's box into the grid. Current scales with power,
 so the column at 1.25 times peak is the first times 1.25. The five taps of
 each net add up to the net's current within 0.02%.
 
-.. list-table:: Supply current of each tap, run release-1.0
+.. list-table:: Supply current of each tap, release 1.1, run release-1.1
    :header-rows: 1
 
    * - Tap (VDD x, VSS x in um)
@@ -146,35 +201,35 @@ each net add up to the net's current within 0.02%.
      - VSS at peak (mA)
      - VSS at 1.25 x peak (mA)
    * - 1 (240.08, 290.08)
-     - 9.951
-     - 12.439
-     - 10.570
-     - 13.212
-   * - 2 (640.08, 690.08)
-     - 12.630
-     - 15.788
-     - 12.760
-     - 15.950
-   * - 3 (1,140.08, 1,090.08)
-     - 11.540
-     - 14.425
-     - 10.920
-     - 13.650
-   * - 4 (1,540.08, 1,490.08)
-     - 10.840
-     - 13.550
+     - 10.070
+     - 12.588
      - 10.680
      - 13.350
+   * - 2 (640.08, 690.08)
+     - 12.830
+     - 16.037
+     - 12.950
+     - 16.188
+   * - 3 (1,140.08, 1,090.08)
+     - 11.930
+     - 14.912
+     - 11.290
+     - 14.112
+   * - 4 (1,540.08, 1,490.08)
+     - 11.250
+     - 14.062
+     - 11.080
+     - 13.850
    * - 5 (1,940.08, 1,890.08)
-     - 10.260
-     - 12.825
-     - 10.300
-     - 12.875
+     - 10.750
+     - 13.437
+     - 10.830
+     - 13.537
    * - Net
-     - 55.221
-     - 69.026
-     - 55.230
-     - 69.038
+     - 56.830
+     - 71.037
+     - 56.830
+     - 71.037
 
 Power
 -----
@@ -185,7 +240,7 @@ The sign-off measures it at the typical corner. ``make figures`` measures it
 at the slow and fast corners with the same switching activity, on the views'
 libraries and parasitics.
 
-.. list-table:: Power at peak load, run release-1.0
+.. list-table:: Power at peak load, run release-1.1 (level cma_top_eco)
    :header-rows: 1
 
    * - Corner
@@ -193,17 +248,24 @@ libraries and parasitics.
      - Leakage (mW)
      - Supply current at peak (mA)
    * - Typical, 1.20 V, 25 C (sign-off)
-     - 66.28
+     - 68.20
      - 0.014
-     - 55.23
+     - 56.83
    * - Slow, 1.08 V, 125 C
-     - 53.75
+     - 53.76
      - 0.066
-     - 49.77
+     - 49.78
    * - Fast, 1.32 V, -40 C
-     - 81.17
+     - 81.18
      - 0.031
      - 61.50
+
+The typical figure includes the SRAM access power that the specification
+derives from the macro's data sheet, 0.159 mW for each of the 12 macros and
+1.91 mW in all, an estimate. The slow and fast figures of ``make figures`` do
+not include it. At the worst macro's access rate, the data sheet's figures for
+those corners (44.34 and 68.08 uW/MHz) would add about 1.6 mW at the slow
+corner and 2.5 mW at the fast one.
 
 Note that the corner figures leave the SRAMs' read data nets at zero
 activity (576 nets and 8 buffers behind them), because the kit's SRAM model
@@ -223,7 +285,7 @@ and late arrival. The SRAM clock pins are clocked about 1.1 ns (slow) ahead of
 the registers on purpose, for the SRAMs' input hold, and are left out of the
 register figures.
 
-.. list-table:: Clock insertion delay from the clock port (ns), run release-1.0
+.. list-table:: Clock insertion delay from the clock port (ns), release 1.1, run release-1.1
    :header-rows: 1
 
    * - Clock, corner
@@ -232,14 +294,14 @@ register figures.
      - Port registers: min, max, skew
      - SRAM clock pins: min, max
    * - ``clk``, slow
-     - 1.926, 2.113, 2.027
-     - 0.187
-     - 1.959, 2.073, 0.114
-     - 0.779, 1.043
+     - 1.925, 2.113, 2.027
+     - 0.188
+     - 1.961, 2.073, 0.112
+     - 0.779, 1.042
    * - ``clk``, fast
-     - 0.835, 0.964, 0.907
-     - 0.129
-     - 0.857, 0.926, 0.070
+     - 0.834, 0.963, 0.907
+     - 0.128
+     - 0.859, 0.926, 0.066
      - 0.377, 0.496
    * - ``ring_clk``, slow
      - 0.871, 0.883, 0.878
@@ -252,9 +314,13 @@ register figures.
      -
      -
 
+Release 1.0 differs by at most 4 ps in any of these figures (run
+release-1.0), since the ECO's detailed route moved some clock wires beside the
+new cells.
+
 The port registers are the 97 that ``in_*`` feeds and the 172 that drive
 ``cap*`` and ``res_*``. Their largest distance from the registers' mean is
-68 ps at the slow corner and 50 ps at the fast one.
+67 ps at the slow corner and 47 ps at the fast one.
 
 Both resets are asynchronous and active low, and each is synchronized inside
 the block. Bring the block up in this order:
@@ -292,7 +358,8 @@ slack of each port group with the block's own sign-off at each corner. At the
 inputs the two must agree within 10 ps. At the outputs the views may read
 lower by up to 100 ps (or higher by up to 10 ps), because the sign-off removes the pessimism of the clock path
 that a launching register shares with the reference register, which a model
-cannot remove. The comparison of the release is in ``runs/release-1.0.rst``.
+cannot remove. The comparisons of the releases are in ``runs/release-1.0.rst``
+and ``runs/release-1.1.rst``.
 
 Test
 ----

@@ -6,8 +6,10 @@ records (``mutants-01.rst``, ``mutants-02.rst``, ``mutants-03.rst`` and, for
 release 1.1, ``range-01.rst``). Runs up to release-02 are
 of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
-itself (``make signoff SIGNOFF_FLAGS=--record``), from run release-04, and
-``em-ir.txt`` by ``make check-em`` on the same run. Setup figures are at the slow corner
+itself (``signoff run ... --record``), from run record-1.1 for both levels,
+and ``em-ir.txt`` and ``rail-model.txt`` by the checks of run release-1.1 at
+``cma_top_eco``. Where a row gives two figures, they are those of
+``cma_top`` and ``cma_top_eco``. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before the clock
 tree the clocks are ideal. Area is the standard-cell area without the macros.
 
@@ -236,3 +238,38 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 924,083, 924,769
      - ``release-1.1.rst``
 
+   * - release-1.1, try 1
+     - e7fea1a
+     - Both levels to GDS and views from a clean checkout, SIGNOFF PASS at
+       both with ``--release``; ``check-range-bad`` failed without running
+       (its folder did not exist)
+     - +0.643, +0.648 at sign-off
+     - 0
+     - +0.059, +0.059 at sign-off
+     - 0
+     - 0
+     - 924,083, 924,769
+     - ``release-1.1.rst``
+   * - kit-libraries-1.1
+     - ac3cc2d
+     - Timing checks of both layouts with the kit's current cell libraries,
+       all passed
+     - +0.384, +0.389 at sign-off
+     - 0
+     - +0.032, +0.033 at sign-off
+     - 0
+     - 0
+     - 924,083, 924,769
+     - ``release-1.1.rst``
+   * - release-1.1
+     - ac3cc2d
+     - Both levels to GDS and views from a clean checkout, whole sign-off of
+       each with ``--release``, SIGNOFF PASS at both with nothing pending,
+       every project check passed
+     - +0.643 (``cma_top``), +0.648 (``cma_top_eco``) at sign-off
+     - 0
+     - +0.059, +0.059 at sign-off
+     - 0
+     - 0
+     - 924,083, 924,769
+     - ``release-1.1.rst``
