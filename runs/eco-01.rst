@@ -1,5 +1,5 @@
 eco-01: output range clamp inserted into the routed release 1.0
-==============================================================
+===============================================================
 
 Change. Release 1.1 moves -2048 to -2047 in each of the 14 output values. The
 clamp sets bit 0 of a value when bit 11 is high and bits 10 to 0 are low, in

@@ -143,8 +143,17 @@ the time of writing, so their sums differ in every build.
 
 The layout of release 1.1, with the 70 cells of the ECO framed in red.
 
+Antennas by hand. The stricter copy of the kit's KLayout antenna deck,
+which gives no credit for a diode that joins the net only on a higher metal,
+was run once by hand, outside ``make``, on this run's GDS of release 1.1
+(``build/eco/views/cma_top.gds``, 6 threads, 12 minutes). Its 31 categories
+gave 0 markers. The copy was made at run time by editing the kit's deck
+outside the project, as for release 1.0, and is not committed.
+
 Not run
 -------
+
+- The kit's own KLayout antenna deck on the GDS of release 1.1.
 
 - The kit's extra DRC rules, left out of a release of over 10,000 cells, and
   its density rules, since fill is a step of the chip.
