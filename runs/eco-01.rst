@@ -70,13 +70,14 @@ netlist equal to the resynthesized patched RTL with ``scan_en`` held at 0.
 .. code-block:: text
 
    added 70 cells and removed 88 fill cells
-   [INFO GRT-0012] Found 38 antenna violations.
-   [INFO GRT-0302] Inserted 40 jumpers for 38 nets.
-   [INFO DPL-0001] Placed 73 filler instances.
    PASS  frozen       6 of 6 items passed
    figures: cells_added=70 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=412
    PASS  equiv        6 of 6 items passed
-   Verdict: EQUIVALENT (exit 0)
+
+The incremental route mended 38 antenna violations on its own with jumpers
+to a higher layer (``tools/README.rst`` quotes its log), the antenna check
+after detailed routing found none, and 73 fill cells went back into the rest
+of the cleared room.
 
 Slack into the 14 bit-0 output registers at the slow corner, from the ECO
 stage's own extraction before and after the edit (the flow's libraries and
