@@ -260,6 +260,15 @@ cases, floorplan and size worked through again.
      - Not taken, for the reason given below.
      - ``make check-em``
 
+Finding 23 was checked and not taken. It read the current limits of the cut
+layers in the technology LEF as per square micron, which would make the via
+limits 28 times lower. The SG13G2 process specification (Section 2.15, Maximum
+Current Densities) gives Via1 to Via4 as 0.4 mA per via and TopVia1 as 1.4 mA
+per via, the same figures as the LEF, so the per-via limits stand.
+
+One note was taken without a failing case. The initial unit weight sits at
+tap delay 0, so that y(n) is aligned with x_b(n) for the canceller.
+
 Review of change 1
 ------------------
 
@@ -317,12 +326,3 @@ edit.
        give the range of both releases. Only the locked RTL, model and
        testbench change by patch.
      - This table, and the output range in the interface document
-
-One further finding was checked and not taken. It read the current limits of
-the cut layers in the technology LEF as per square micron, which would make
-the via limits 28 times lower. The SG13G2 process specification (Section 2.15,
-Maximum Current Densities) gives Via1 to Via4 as 0.4 mA per via and TopVia1 as
-1.4 mA per via, the same figures as the LEF, so the per-via limits stand.
-
-The initial unit weight sits at tap delay 0, so that y(n) is aligned with
-x_b(n) for the canceller.
