@@ -6,6 +6,7 @@ include checks.mk
 include figures.mk
 include eco.mk
 include eco-bench.mk
+include spare.mk
 include sram-power.mk
 
 SIGNOFF ?= signoff
@@ -16,18 +17,24 @@ SIGNOFF_CORES ?= 8
 
 # Lock, design description, testbench, mutants and coverage, as CI runs them
 # The ECO level runs its lock, design description and testbench on the
-# patched copy, alongside the first level's run and with its log printed
-# after it, and its mutants run in make signoff.
+# patched copy, and the spare level, which keeps that function, its lock and
+# design description. Both run alongside the first level's run, with their
+# logs printed after it, and their mutants run in make signoff.
 test: eco-sources
 	@mkdir -p build/signoff
 	@$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test-eco \
 	  > build/signoff/test-eco.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design -j 2 --out build/signoff/test-spare \
+	  > build/signoff/test-spare.log 2>&1 & spare=$$!; \
 	status=0; \
 	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/test || status=1; \
 	wait $$eco || status=1; \
+	wait $$spare || status=1; \
 	echo "$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench"; \
 	cat build/signoff/test-eco.log; \
+	echo "$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design"; \
+	cat build/signoff/test-spare.log; \
 	exit $$status
 
 # Constraints of the placed design before routing
@@ -40,26 +47,30 @@ ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan ch
     check-power-sources check-power-sources-bad check-state check-state-bad
 	@echo "CI PASS"
 
-# Whole sign-off of both levels, each followed by the project's own checks
-# Release 1.0 (cma_top) is signed off first, then its ECO (cma_top_eco).
+# Whole sign-off of the three levels, each followed by the project's own checks
+# Release 1.0 (cma_top) is signed off first, then its ECO (cma_top_eco,
+# release 1.1), then the spare cells on that (cma_top_spare, release 1.2).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs. The project's
 # checks run even when a sign-off fails, and any failure fails the goal.
 SIGNOFF_FLAGS ?=
 RELEASE_CHECKS := check-em check-rail-pieces check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
                   check-floorplan check-views check-views-bad figures figures-bad check-state check-state-bad \
                   sram-power sram-power-bad
-signoff: gds views check-power-sources eco-gds eco-views eco-synth
+signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spare-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(RELEASE_CHECKS) EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-checks equivalence-eco check-range-bad check-clamp-faults || status=1; \
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k spare-checks equivalence-spare $(SPARE_BAD_CHECKS) || status=1; \
 	exit $$status
 
-# Timing of both routed levels with the kit's current cell libraries
+# Timing of the three routed levels with the kit's current cell libraries
 signoff-kit-libraries:
 	$(SIGNOFF) run signoff/cma_top.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries
 	$(SIGNOFF) run signoff/cma_top_eco.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-eco
+	$(SIGNOFF) run signoff/cma_top_spare.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-spare
 
 # Hand-off views of the routed block
 # Each corner's views are written in a session of its own. The text views
@@ -71,7 +82,7 @@ TEXT_VIEWS := cma_top.lef cma_top_pins.txt cma_top_scan.txt $(VIEW_CORNERS:%=cma
 views: $(VIEW_CORNERS:%=$(VIEW_DIR)/cma_top_%.lib) $(LAYOUT_DIR)/final.gds
 	@cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/cma_top.gds
 	@cp $(LAYOUT_DIR)/final.def $(VIEW_DIR)/cma_top.def
-	@cd $(VIEW_DIR) && sha256sum cma_top.gds cma_top.def cma_top.v *.spef $(TEXT_VIEWS) > SHA256SUMS
+	@cd $(VIEW_DIR) && sha256sum cma_top.gds cma_top.def cma_top.v $(VIEW_CORNERS:%=cma_top_%.spef) $(TEXT_VIEWS) > SHA256SUMS
 	@cat $(VIEW_DIR)/SHA256SUMS
 
 # Sign-off's extraction of the routed layout, which the views are timed on
@@ -94,7 +105,7 @@ COMMITTED_VIEWS ?= views
 VIEW_GOAL ?= make views
 views-update: views
 	@mkdir -p $(COMMITTED_VIEWS)
-	@cd $(VIEW_DIR) && cp $(TEXT_VIEWS) $(CURDIR)/$(COMMITTED_VIEWS)/
+	@cd $(VIEW_DIR) && cp $(TEXT_VIEWS) SHA256SUMS $(CURDIR)/$(COMMITTED_VIEWS)/
 	@git status --short $(COMMITTED_VIEWS)
 
 # Port slack of the committed views in a top level of their own, against the

@@ -39,5 +39,8 @@ empty = [layout.cell(index).name for index in top.each_child_cell() if layout.ce
 if empty:
     raise RuntimeError("cells without layout: %s" % ", ".join(sorted(empty)[:20]))
 
-layout.write(os.path.join(flow_dir, "final.gds"))
+# Write without time stamps, so that the same DEF always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.path.join(flow_dir, "final.gds"), save)
 print("wrote %s" % os.path.join(flow_dir, "final.gds"))

@@ -14,12 +14,15 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $view_dir/cma_top_nominal.spef
 
-# Scale the capacitance unit for each corner
-# The slow corner takes 1.12 times the nominal capacitance and the fast one
-# 0.88 times, as in the flow's corners and the sign-off.
+# Fix the date line, so that the same DEF always gives the same file
 set file [open $view_dir/cma_top_nominal.spef]
 set text [read $file]
 close $file
+if {![regsub -line {^\*DATE ".*"$} $text {*DATE "not recorded"} text]} { error "the extraction has no date line" }
+
+# Scale the capacitance unit for each corner
+# The slow corner takes 1.12 times the nominal capacitance and the fast one
+# 0.88 times, as in the flow's corners and the sign-off.
 foreach {corner_name factor} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
     if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} { error "the extraction has no capacitance unit of 1 PF" }
     set file [open $view_dir/cma_top_$corner_name.spef w]

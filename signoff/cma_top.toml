@@ -24,3 +24,7 @@ built = "build/views/*.sdc"
 [[rebuilt]]
 committed = "views/*.txt"
 built = "build/views/*.txt"
+
+[[rebuilt]]
+committed = "views/SHA256SUMS"
+built = "build/views/SHA256SUMS"

@@ -50,3 +50,7 @@ built = "build/eco/views/*.sdc"
 [[rebuilt]]
 committed = "views-eco/*.txt"
 built = "build/eco/views/*.txt"
+
+[[rebuilt]]
+committed = "views-eco/SHA256SUMS"
+built = "build/eco/views/SHA256SUMS"
