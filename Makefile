@@ -7,6 +7,7 @@ include figures.mk
 include eco.mk
 include eco-bench.mk
 include spare.mk
+include spare-checks.mk
 include sram-power.mk
 
 SIGNOFF ?= signoff

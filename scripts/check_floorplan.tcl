@@ -193,6 +193,7 @@ proc scan_loads {net} {
 # Scan chains: eight on clk and one on ring_clk, each from its scan_in to its scan_out
 set chain_domains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk}
 set chained 0
+set chain_members {}
 set core_lengths {}
 dict for {bit domain} $chain_domains {
     set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
@@ -207,6 +208,7 @@ dict for {bit domain} $chain_domains {
         set root [clock_root [$inst findITerm CLK]]
         if {$root ne $domain} { fail "chain $bit on $domain holds [$inst getName] clocked from $root" }
         incr length
+        dict set chain_members [$inst getName] 1
         set tail $inst
         set net [[$inst findITerm Q] getNet]
     }
@@ -223,11 +225,35 @@ dict for {bit domain} $chain_domains {
     incr chained $length
     if {$domain eq "clk"} { lappend core_lengths $length }
 }
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+
+# Whether a clock pin hangs on a tie cell
+# The kit's LEF gives the tie outputs of sg13g2_tielo no direction, so the
+# driver is found by its master rather than by its pin.
+proc tied_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[regexp {^sg13g2_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
 }
-if {$chained != $scan_flops} { fail "chains hold $chained of $scan_flops scan flip-flops" }
+
+# Count the scan flip-flops that a chain must hold
+# Spare flip-flops have their clock tied off and stay out of the chains.
+set scan_flops 0
+set tied_flops 0
+set unchained {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[tied_clock $inst]} { incr tied_flops; continue }
+    incr scan_flops
+    if {![dict exists $chain_members [$inst getName]]} { lappend unchained [$inst getName] }
+}
+puts "scan flip-flops with a tied clock, left out: $tied_flops"
+if {$chained != $scan_flops} {
+    set missing [expr {[llength $unchained] ? ", missing [join [lrange $unchained 0 2] {, }]" : ""}]
+    fail "chains hold $chained of $scan_flops scan flip-flops$missing"
+}
 if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
     fail "clk chains are not balanced: $core_lengths"
 }

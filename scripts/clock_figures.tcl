@@ -56,10 +56,22 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
+# Whether a pin's net is driven by a tie cell
+proc tied {pin} {
+    foreach net [get_nets -quiet -of_objects $pin] {
+        if {$net eq "NULL"} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[regexp {^sg13g2_tie(lo|hi)$} [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+        }
+    }
+    return 0
+}
+
 # Measure the insertion delay at every register clock pin
 # The early and late arrivals carry the 5% derates of the constraints, so
 # their mean is the delay without derates. Only rising-edge registers are
-# measured, which are all that the block has.
+# measured, which are all that the block has. Spare registers, whose clock
+# is tied off, are left out.
 foreach name $clock_names {
     if {[get_clocks -quiet $name] eq ""} continue
     set falling [llength [all_registers -fall_clock $name -clock_pins]]
@@ -68,7 +80,12 @@ foreach name $clock_names {
 set delays {}
 set register_delay {}
 set unreached {}
+set tied_registers 0
 foreach pin [all_registers -clock_pins] {
+    if {[tied $pin]} {
+        incr tied_registers
+        continue
+    }
     set cell [get_cells -of_objects $pin]
     set clocks [get_property $pin clocks]
     set early [get_property $pin arrival_min_rise]
@@ -90,6 +107,7 @@ foreach name $clock_names {
     if {![dict exists $delays [list $name registers]]} { fail "clock $name has no register sinks" }
 }
 puts "register clock pins measured: [dict size $register_delay], without arrival: [llength $unreached]"
+puts "registers with a tied clock, left out: $tied_registers"
 
 # Find the registers at the ports
 # A register is at a port when a timed path joins the two: registers that

@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+"""Spare cell reach and ties."""
+
+import re
+import sys
+
+# Limits, with distances in um of |dx| + |dy| between centres
+REACH_UM = 200.0
+GROUP_SPREAD_UM = 25.0
+TIE_NET_PINS = 8
+POSITION_TOLERANCE_UM = 0.01
+
+SPARE_KINDS = "nand2b|nand2|nand4|nor2|nor4|inv|a22oi|o21ai|mux2|xor2|buf|sdfrbp|tielo"
+SPARE_NAME = re.compile(rf"^spare_(.+)_({SPARE_KINDS})(\d+)$")
+FILL_MASTER = re.compile(r"^sg13g2_(fill|decap)_")
+TIE_MASTER = "sg13g2_tielo"
+TIE_PIN = "L_LO"
+
+faults = []
+
+
+def fail(text):
+    print(f"FAIL {text}")
+    faults.append(text)
+
+
+def give_up(text):
+    fail(text)
+    print("spare reach check failed: it could not run")
+    sys.exit(1)
+
+
+def read_lef(path):
+    sizes, pins = {}, {}
+    master = pin = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master, pin = words[1], None
+                pins[master] = {}
+            elif words[0] == "SIZE" and master:
+                sizes[master] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and master:
+                pin = words[1]
+                pins[master][pin] = None
+            elif words[0] == "DIRECTION" and pin:
+                pins[master][pin] = words[1]
+            elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                del pins[master][pin]
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    # The kit's LEF gives the tie cell's output no direction, so it is set here.
+    if pins.get(TIE_MASTER, {}).get(TIE_PIN, "") is None:
+        pins[TIE_MASTER][TIE_PIN] = "OUTPUT"
+    if not sizes:
+        give_up(f"no cell sizes in {path}")
+    return sizes, pins
+
+
+def statements(stream):
+    """Yield the statements of a DEF section, each up to its semicolon."""
+    text = ""
+    for line in stream:
+        if line.lstrip().startswith("END "):
+            return
+        text += line
+        if ";" in line:
+            yield text
+            text = ""
+
+
+def read_def(path, sizes):
+    units = None
+    cells = {}
+    nets = {}
+    declared = {}
+    ended = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("END DESIGN"):
+                ended = True
+            elif line.startswith("COMPONENTS "):
+                declared["COMPONENTS"] = int(line.split()[1])
+                for text in statements(stream):
+                    found = re.match(r"\s*-\s+(\S+)\s+(\S+)", text)
+                    if not found:
+                        give_up(f"unparsed component in {path}: {text.strip()[:80]}")
+                    name, master = found[1].replace("\\", ""), found[2]
+                    placed = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+                    centre = None
+                    if placed and master in sizes and units:
+                        width, height = sizes[master]
+                        if placed[3] in ("E", "W", "FE", "FW"):
+                            width, height = height, width
+                        centre = (int(placed[1]) / units + width / 2, int(placed[2]) / units + height / 2)
+                    cells[name] = (master, centre)
+            elif line.startswith("NETS "):
+                declared["NETS"] = int(line.split()[1])
+                for text in statements(stream):
+                    found = re.match(r"\s*-\s+(\S+)", text)
+                    if not found:
+                        give_up(f"unparsed net in {path}: {text.strip()[:80]}")
+                    end = text.find("+")
+                    pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text[found.end():end if end > 0 else None])
+                    nets[found[1].replace("\\", "")] = [(cell.replace("\\", ""), pin) for cell, pin in pins]
+    if units is None or not ended or declared != {"COMPONENTS": len(cells), "NETS": len(nets)}:
+        give_up(f"{path} is incomplete: {len(cells)} components and {len(nets)} nets read, {declared} declared")
+    return cells, nets
+
+
+def read_list(path):
+    groups, listed = {}, {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            try:
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] == "group" and len(words) >= 9 and len(words) % 3 == 0:
+                    groups[words[1]] = {"centre": (float(words[2]), float(words[3])), "region": words[4],
+                                        "count": int(words[5])}
+                    # Read each clock leaf beside the group, a net with its loads and distance
+                    for loads, reach in zip(words[7::3], words[8::3]):
+                        int(loads), float(reach)
+                elif words[0] == "cell" and len(words) == 6:
+                    listed[words[2]] = (words[1], words[3], (float(words[4]), float(words[5])))
+                else:
+                    raise ValueError
+            except ValueError:
+                give_up(f"{path} line {number} is not a group or cell line: {line.strip()}")
+    if not groups or not listed:
+        give_up(f"{path} lists no groups or no cells")
+    return groups, listed
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def main():
+    if len(sys.argv) != 4:
+        give_up("usage: check_spare_reach.py LAYOUT.def CELLS.lef SPARES.txt")
+    def_path, lef_path, list_path = sys.argv[1:]
+
+    # Read the inputs
+    try:
+        print(f"reading {lef_path}")
+        sizes, lef_pins = read_lef(lef_path)
+        print(f"reading {list_path}")
+        groups, listed = read_list(list_path)
+        print(f"reading {def_path}")
+        cells, nets = read_def(def_path, sizes)
+    except OSError as error:
+        give_up(f"cannot read {error.filename}: {error.strerror}")
+    print(f"read {len(cells)} components and {len(nets)} nets")
+
+    # Compare the list with the layout
+    spares = {}
+    for name, (master, centre) in cells.items():
+        found = SPARE_NAME.match(name)
+        if name.startswith("spare_") and not found:
+            fail(f"spare cell {name} is not named spare_<group>_<cell><k>")
+        elif found:
+            spares[name] = found[1]
+    for name in sorted(set(listed) - set(spares)):
+        fail(f"listed spare {name} is not in the layout")
+    for name in sorted(set(spares) - set(listed)):
+        fail(f"spare {name} of the layout is not listed")
+    members = {group: [] for group in groups}
+    for name in sorted(set(spares) & set(listed)):
+        group, master, centre = listed[name]
+        members.setdefault(group, []).append(name)
+        if group not in groups:
+            fail(f"spare {name} is listed in group {group}, which the list does not hold")
+        if spares[name] != group:
+            fail(f"spare {name} is listed in group {group}")
+        if cells[name][0] != master:
+            fail(f"spare {name} is {cells[name][0]} in the layout and {master} in the list")
+        if cells[name][1] is None:
+            fail(f"spare {name} is not placed")
+        elif distance(cells[name][1], centre) > POSITION_TOLERANCE_UM:
+            x, y = cells[name][1]
+            fail(f"spare {name} stands at ({x:.3f}, {y:.3f}) in the layout and at ({centre[0]:.3f}, {centre[1]:.3f}) in the list")
+    for group, entry in groups.items():
+        if len(members[group]) != entry["count"]:
+            fail(f"group {group} has {len(members[group])} cells, the list says {entry['count']}")
+    regions = {}
+    for entry in groups.values():
+        regions[entry["region"]] = regions.get(entry["region"], 0) + 1
+    print(f"groups: {len(groups)} ({', '.join(f'{count} in {region}' for region, count in sorted(regions.items()))})")
+    print(f"spare cells: {len(spares)}")
+
+    # Hold each spare within reach of its group's centre
+    print(f"checking that every spare stands within {GROUP_SPREAD_UM:g} um of its group's centre")
+    for name, group in sorted(spares.items()):
+        centre = cells[name][1]
+        if group in groups and centre is not None and distance(centre, groups[group]["centre"]) > GROUP_SPREAD_UM:
+            fail(f"spare {name} stands {distance(centre, groups[group]['centre']):.1f} um from the centre of {group}")
+
+    # Check the ties and open outputs
+    print("checking the spare pins")
+    pin_net = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            pin_net[pin] = net
+    tie_nets = {}
+    for name, group in sorted(spares.items()):
+        master = cells[name][0]
+        if master not in lef_pins:
+            fail(f"spare {name} is {master}, which {lef_path} does not hold")
+            continue
+        for pin, direction in sorted(lef_pins[master].items()):
+            net = pin_net.get((name, pin))
+            if master == TIE_MASTER and pin == TIE_PIN:
+                if net:
+                    tie_nets[net] = group
+            elif direction == "OUTPUT":
+                if net:
+                    fail(f"spare output {name}/{pin} is on net {net}")
+            elif direction == "INPUT":
+                drivers = [cell for cell, cell_pin in nets.get(net, []) if cell_pin == TIE_PIN
+                           and cells.get(cell, ("", None))[0] == TIE_MASTER and spares.get(cell) == group]
+                if len(drivers) != 1:
+                    fail(f"spare input {name}/{pin} is on {net or 'no net'}, not on a tie net of {group}")
+            else:
+                fail(f"pin {pin} of {master} has no direction in {lef_path}")
+    for net, group in sorted(tie_nets.items()):
+        if len(nets[net]) > TIE_NET_PINS:
+            fail(f"tie net {net} has {len(nets[net])} pins, more than {TIE_NET_PINS}")
+        for cell, pin in nets[net]:
+            if spares.get(cell) != group:
+                fail(f"tie net {net} of {group} reaches {cell}/{pin}, which is no spare of {group}")
+    print(f"tie nets: {len(tie_nets)}, the largest with {max((len(nets[net]) for net in tie_nets), default=0)} pins")
+
+    # Measure the reach from every standard cell to its nearest group
+    centres = [(group, entry["centre"]) for group, entry in groups.items()]
+    checked = 0
+    far = 0
+    worst = (-1.0, "", "")
+    for name, (master, centre) in cells.items():
+        if master not in sizes or FILL_MASTER.match(master) or centre is None:
+            continue
+        checked += 1
+        reach, group = min((distance(centre, group_centre), group) for group, group_centre in centres)
+        if reach > REACH_UM:
+            far += 1
+        worst = max(worst, (reach, name, group))
+    print(f"standard cells checked: {checked}")
+    if not checked:
+        give_up(f"{def_path} has no placed standard cells")
+    reach, name, group = worst
+    print(f"worst reach {reach:.1f} um: {name} at ({cells[name][1][0]:.2f}, {cells[name][1][1]:.2f}), nearest group {group}")
+    if far:
+        fail(f"{far} cells are more than {REACH_UM:g} um from a spare group, the farthest {name} at {reach:.1f} um from {group}")
+
+    if faults:
+        print(f"spare reach check failed: {len(faults)} faults")
+        sys.exit(1)
+    print("spare reach check passed")
+
+
+if __name__ == "__main__":
+    main()
