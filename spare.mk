@@ -12,8 +12,8 @@ $(SPARE_FLOW_DIR)/spare.inputs: FORCE | $(ECO_FLOW_DIR)/final.odb
 	$(call content_stamp,$(ECO_FLOW_DIR)/final.odb flow/spare_cells.tcl $(ROUTE_SCRIPTS) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS))
 $(SPARE_FLOW_DIR)/final.odb: $(SPARE_FLOW_DIR)/spare.inputs
 	@echo "placing the spare cells"
-	@FLOW_DIR=$(SPARE_FLOW_DIR) SPARE_START=$(ECO_FLOW_DIR)/final.odb $(call run_layout,flow/spare_cells.tcl,$(SPARE_FLOW_DIR)/spare.log)
-	@grep -h "^placed \|^nets of release\|^leaf nets" $(SPARE_FLOW_DIR)/spare.log
+	@FLOW_DIR=$(SPARE_FLOW_DIR) SPARE_START=$(ECO_FLOW_DIR)/final.odb SPARE_START_DEF=$(ECO_FLOW_DIR)/final.def $(call run_layout,flow/spare_cells.tcl,$(SPARE_FLOW_DIR)/spare.log)
+	@grep -h "^placed \|^cells of release\|^nets \|^leaf nets" $(SPARE_FLOW_DIR)/spare.log
 	@grep -A4 "^slack before and after" $(SPARE_FLOW_DIR)/spare.log
 $(SPARE_FLOW_DIR)/final.def $(SPARE_FLOW_DIR)/final.v $(SPARE_FLOW_DIR)/spares.txt: $(SPARE_FLOW_DIR)/final.odb ;
 

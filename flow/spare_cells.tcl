@@ -14,19 +14,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
 
-# Record the slack and the wiring of every net before the change
+# Record the slack before the change
 extract_corners
 proc slack_figures {} {
     list [worst_slack -max -corner slow] [worst_slack -max -corner fast] \
         [worst_slack -min -corner slow] [worst_slack -min -corner fast]
 }
 set slack_before [slack_figures]
-set wiring_before [dict create]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { dict set wiring_before [$net getName] [list [$wire getLength] [$wire count]] }
-}
-puts "recorded the wiring of [dict size $wiring_before] nets"
 
 # Regions of the standard-cell area
 # Rows that stop short of the core's east edge end at the macros' halos.
@@ -437,17 +431,56 @@ write_verilog $flow_dir/final.v
 write_verilog -include_pwr_gnd $flow_dir/final.pg.v
 puts "wrote $flow_dir/final.odb, final.def and final.v"
 
-# Count the nets of release 1.1 whose wiring changed
-# A net counts as rerouted when its wire length or its count of wire
-# elements differs from the start.
-set rerouted {}
-dict for {name figures} $wiring_before {
-    set net [$block findNet $name]
-    set wire [expr {$net eq "NULL" ? "NULL" : [$net getWire]}]
-    if {$wire eq "NULL" || [list [$wire getLength] [$wire count]] ne $figures} { lappend rerouted $name }
+# Compare each net of release 1.1 with the start DEF
+# A net counts as rerouted when its routing statement differs, and as
+# reconnected when its list of pins does.
+proc def_nets {path} {
+    set nets [dict create]
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[string match "NETS *" $line]} break
+    }
+    set name ""
+    while {[gets $file line] >= 0} {
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> next]} {
+            if {$name ne ""} { dict set nets $name [list $pins $routes] }
+            set name $next
+            set pins ""
+            set routes ""
+            set in_routes 0
+        }
+        if {[string match "*+ ROUTED*" $line]} { set in_routes 1 }
+        if {$in_routes} { append routes $line } else { append pins $line }
+    }
+    if {$name ne ""} { dict set nets $name [list $pins $routes] }
+    close $file
+    return $nets
 }
-puts "nets of release 1.1 rerouted: [llength $rerouted]"
-foreach name [lrange [lsort $rerouted] 0 19] { puts "  $name" }
+set start_nets [def_nets $::env(SPARE_START_DEF)]
+set final_nets [def_nets $flow_dir/final.def]
+set rerouted {}
+set reconnected {}
+dict for {name start} $start_nets {
+    if {![dict exists $final_nets $name]} {
+        lappend reconnected $name
+        continue
+    }
+    lassign $start start_pins start_routes
+    lassign [dict get $final_nets $name] final_pins final_routes
+    if {$final_pins ne $start_pins} { lappend reconnected $name }
+    if {$final_routes ne $start_routes} { lappend rerouted $name }
+}
+set added 0
+foreach name [dict keys $final_nets] {
+    if {![dict exists $start_nets $name]} { incr added }
+}
+puts "nets of release 1.1: [dict size $start_nets], rerouted [llength $rerouted], reconnected [llength $reconnected]"
+puts "nets added: $added"
+foreach name [lrange [lsort $rerouted] 0 19] { puts "  rerouted $name" }
+foreach name $reconnected { puts "  reconnected $name" }
+if {[llength $reconnected]} { error "[llength $reconnected] nets of release 1.1 changed their connections" }
+unset start_nets final_nets
 
 # Nearest leaf nets of the clk tree with a load to spare, for each group
 # The tree is walked from the clk port through its buffers, inverters and
