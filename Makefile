@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test ci signoff signoff-early signoff-kit-libraries views views-update
+.PHONY: test ci signoff signoff-early signoff-early-eco signoff-kit-libraries views views-update
 
 # Lock, design description, testbench, mutants and coverage, as CI runs them
 # The ECO level runs its lock, design description and testbench on the
@@ -42,8 +42,21 @@ test: eco-sources
 signoff-early: $(FLOW_DIR)/5_scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_scan_stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
+# Constraints of the two ECO levels, which CI does not place, on the
+# synthesis of the patched RTL, run side by side
+signoff-early-eco: $(ECO_SYN_NETLIST)
+	@$(SIGNOFF) run $(SPARE_CONFIG) --early $(ECO_SYN_NETLIST) -j 2 --out build/signoff/early-spare \
+	  > build/signoff/early-spare.log 2>&1 & spare=$$!; \
+	status=0; \
+	echo "$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYN_NETLIST)"; \
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYN_NETLIST) -j 2 --out build/signoff/early-eco || status=1; \
+	wait $$spare || status=1; \
+	echo "$(SIGNOFF) run $(SPARE_CONFIG) --early $(ECO_SYN_NETLIST)"; \
+	cat build/signoff/early-spare.log; \
+	exit $$status
+
 # Everything CI checks on a clean checkout
-ci: test flow-ci check-ci-bad equivalence-place signoff-early check-floorplan check-floorplan-bad \
+ci: test flow-ci check-ci-bad equivalence-place signoff-early signoff-early-eco check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad check-rail-pieces-bad \
     check-power-sources check-power-sources-bad check-state check-state-bad
 	@echo "CI PASS"
