@@ -326,3 +326,83 @@ edit.
        give the range of both releases. Only the locked RTL, model and
        testbench change by patch.
      - This table, and the output range in the interface document
+
+Review of change 2
+------------------
+
+Release 1.2 adds tied-off spare cell groups to the routed release 1.1, as an
+ECO, so that a later change can be made in the metal and via layers alone. The
+change was read against the requirements, the released design, its scripts and
+checks, and the sign-off's help, in two independent passes, working the frozen
+check, the project's checks, the reach over the floorplan, the cell budget,
+the names and the use of a spare in a later change. Structure, unconstrained
+endpoints, crossings, clocks and equivalence leave out flip-flops and pins
+held constant by tie cells, the tie fanout is within 8, and the area and power
+figures hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - The frozen check counts every added flip-flop as a sink of the clock
+       tree, whatever drives its clock pin, so 60 groups give 120 added sinks
+       and ``clock_tree`` fails at ``cma_top_spare``.
+     - High
+     - The level lists ``spare_*`` under ``[frozen] except``, with the reason
+       that the spares' clock pins are tied low. The tree's own cells stay
+       checked.
+     - ``cma_top_spare`` sign-off: frozen, 7 of 7 with 152 changes let off
+       by the exception
+   * - 29
+     - The floorplan check counts every ``sg13g2_sdf*`` as a scan flip-flop
+       that a chain must hold ("chains hold 7,190 of 7,310"), and the clock
+       figures fail on register clock pins with no clock.
+     - High
+     - Both leave out flip-flops whose clock pin is on a tie net, and print
+       how many.
+     - ``make check-floorplan`` and ``make figures-clocks`` at the spare
+       level (152 left out), with ``make check-floorplan-spare-bad`` (a spare
+       flip-flop on a ``clk`` leaf and off the chains) and ``make
+       figures-clocks-spare-bad`` (one with an open clock pin), each of which
+       fails
+   * - 30
+     - East of x = 931.68 um cells stand only in the I/O band and three strips
+       196.6 um high. A uniform 200 um grid leaves a ``res_data`` port
+       register 399.6 um from its nearest group, and the coarsest uniform
+       grid that reaches 200 um needs 96 groups and 1,728 cells.
+     - Medium
+     - Groups by region: a grid west of the macro halos and one row on the
+       centre line of each strip and of the east I/O band, then groups added
+       where the reach is worst until every cell lies within 190 um.
+     - ``make check-spare-reach`` (worst 187.7 um in run spare-01), and
+       ``make check-spare-reach-bad`` with one group taken out
+   * - 31
+     - A clamp like that of change 1 needs a 12-bit compare, which takes two
+       general groups for one value, and 12 of the 14 output values stand
+       east of x = 1,005 um, where the I/O band holds only a few groups.
+     - Medium
+     - Each output value also gets an I/O group beside its port registers,
+       with two ``nor4``, a ``nand4``, a ``nand2b`` and a ``mux2``.
+     - The spare list (``views-spare/cma_top_spares.txt``) and ``make
+       check-spare-reach``, which holds every group's cells within 25 um of
+       its centre
+   * - 32
+     - ``spare_<group>_<cell>`` repeats in a group that holds two of a cell,
+       so the second instance cannot be created.
+     - Low
+     - Cells are named ``spare_<group>_<cell><k>``.
+     - The spare stage, which stops on a name that exists, and the reach
+       check, which reads every name against the list
+
+Neither pass showed whether each group has a leaf net of the ``clk`` tree
+nearby with fewer than 8 loads, which a change that uses a spare flip-flop
+needs. The spare list names the nearest free-running leaf and the nearest
+gated leaf of each group. In run spare-01 the free-running leaf lies within
+100 um of the centre for 58 of the 90 groups, and up to 486 um away in the
+north-west, where stage 3's logic is behind clock gates.

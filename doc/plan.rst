@@ -779,3 +779,165 @@ The sign-off counts the same netlist as 45,956 cells (``synth_cells``) and
 design of release 1.0 places 54,365 cells, 45,515 of them without buffers and
 ties, and the limits hold the size to a ceiling of 92,000. The scan-inserted
 cells take 825,231 um2 at the floorplan (1,032,308 um2 at P = 3).
+
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells, tied off, across the standard-cell
+area of the routed release 1.1. A later change of the logic can then be made
+in the metal and via layers alone, with the base layers unchanged. Release
+1.2 keeps the function, the ports, pins, outline, clock tree and scan chains
+of release 1.1, and every cell of release 1.1 where it stands.
+
+Regions and reach. Every placed standard cell, fill aside, must lie within
+200 um (x plus y) of the centre of a spare group, so that a change finds a
+spare near the logic it edits. East of the macros' halos (x = 931.68 um) cells
+stand only in the I/O band along the south edge and in the three strips
+between the macro rows, 196.56 um high, so a uniform grid would put most of
+its groups over macros. The groups are therefore placed by region. A region
+of W x H on a grid of nx x ny groups reaches W/2nx + H/2ny at its corners, and
+each region takes the fewest groups that reach 190 um.
+
+.. list-table:: Group regions, from the rows of release 1.1
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Groups
+     - Reach of the grid (um)
+   * - West of the macro halos
+     - x 10.08 to 931.68, y 11.34 to 1,493.10
+     - 5 x 8
+     - 184.8
+   * - I/O band, east part
+     - x 931.68 to 2,185.44, y 11.34 to 105.84
+     - 5 x 1
+     - 172.6
+   * - Strip of stage 1, 2, 3 (centre line y = 340.20, 801.36, 1,262.52)
+     - x 931.68 to 2,185.44, 196.56 high
+     - 7 x 1 each
+     - 187.8
+
+A group's cells must lie within 25 um of its centre, cell centre to group
+centre. Where the logic leaves too little free room there, the centre moves,
+in steps of 4 um and by up to 60 um, to the nearest point where the group
+fits. A moved centre stretches the reach, so the stage then measures the
+distance from every cell of release 1.1 to the nearest centre and adds a group
+at the farthest cell until every cell lies within 190 um. No group stands over
+a macro, its halo or the channel between the two macros of a row, since every
+centre lies in a region.
+
+Content. A general group holds 13 spares and the 5 tie cells for their 33
+inputs, 18 cells and 301 um2.
+
+.. list-table:: Cells of a general group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - gating and polarity of a condition
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, or an inverter pair around a register
+   * - ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a select or a masked condition in one level
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a new source of a register or a port
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a polarity or a compare
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long new wire
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new state bit
+   * - ``sg13g2_tielo``
+     - 5
+     - the ties, at most 7 inputs each
+
+A change at the outputs needs a wide compare beside the port registers, which
+the general groups cannot give (the clamp of release 1.1 took five cells a
+value, three of them four-input gates). Each of the 14 output values therefore
+also gets an I/O group of two ``sg13g2_nor4_1``, one ``sg13g2_nand4_1``, one
+``sg13g2_nand2b_1``, one ``sg13g2_mux2_2`` and 3 tie cells for their 17
+inputs, 8 cells and 84 um2. Its centre is the mean position of the value's 12
+port registers, or the nearest point of a region where that mean falls over a
+macro row.
+
+Ties. Every spare input is tied low by a tie cell of its group, the
+flip-flops' clock, data, scan enable, scan data and reset included. A spare
+flip-flop is thus held in reset with its output at 0 from power-up, is on no
+scan chain and takes no clock from either tree. The inputs of a group are
+split by position into sets of at most 7, each with a tie cell placed nearest
+the set, so that a tie net has at most 8 pins under the library's fanout limit
+of 8. Every spare output is left open, so the spares drive nothing and draw
+leakage alone.
+
+Names. A spare is named ``spare_<group>_<cell><k>`` and a tie net
+``spare_<group>_tie<k>``, where ``<cell>`` is the cell name without the
+``sg13g2_`` prefix and drive strength and ``<k>`` counts from 1 in the group.
+General groups are ``g01`` upward and I/O groups carry the value's name, for
+example ``spare_g07_nand22``, ``spare_res_data_84_nor41`` and
+``spare_g07_tie3``. A later change finds them by these names.
+
+Spare list. ``views-spare/cma_top_spares.txt`` gives each group's name,
+centre, region and cells, and the nearest leaf net of the ``clk`` tree with
+fewer than 8 loads, once free-running and once behind a clock gate, with its
+load count and its distance from the centre. A leaf with 8 loads is full under
+the fanout limit, and a leaf that drives an SRAM's clock pin runs about 0.9 ns
+early, so neither is listed.
+
+Use in a metal-only change. To use a spare, you cut the wire from its tie net
+to the input and route the new connection, and connect its output, all in
+metal and vias. A spare flip-flop also needs its clock. You connect its clock
+pin to the leaf net that the list gives for the group, which adds a sink to
+the ``clk`` tree, so the change must state that and time the block again. The
+flip-flop stays off the scan chains unless the change also stitches it in.
+Note that in the north-west of the block, where stage 3's logic sits behind
+clock gates, the nearest free-running leaf with a load to spare can be up to
+about 490 um away.
+
+ECO. The spares are placed as an ECO on the routed database of release 1.1,
+which the unchanged scripts rebuild. The stage ``flow/spare_cells.tcl`` places
+each cell in the free sites nearest its group's centre, takes out the fill
+cells under it, routes the tie nets incrementally, repairs antennas if any
+remain, fills the rest of the freed room and writes the database, DEF, netlist
+and GDS. It removes, moves and resizes no cell of release 1.1 and changes no
+connection of a release 1.1 net. The tie wires can push signal wires aside in
+the incremental route, so timing is signed off again and the stage counts the
+nets whose wiring changed.
+
+The sign-off level ``cma_top_spare`` (``signoff/cma_top_spare.toml``) has the
+same limits as ``cma_top`` and the design description of release 1.1. Its
+frozen check starts from the routed DEF of release 1.1. That check counts
+every added flip-flop as a sink of the clock tree, whatever drives its clock
+pin, so the spares are left out of it by name, with the reason that their
+clocks are tied low. The tree's own cells and every cell of release 1.1 stay
+checked.
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Cells of release 1.1 moved, removed or resized
+     - none, fill cells aside
+   * - Ports, pins, pin order, outline, clock tree
+     - unchanged
+   * - Cells added
+     - at most 1,800
+   * - Spare reach, every placed standard cell to the nearest group centre
+     - at most 200 um, x plus y
+   * - Equivalence with the patched RTL of release 1.1
+     - proved, with the spares driving nothing
+   * - Scan chains
+     - the nine chains of release 1.1, in the same order
+   * - Every target of release 1.1
+     - met, with SIGNOFF PASS at ``cma_top_spare``, ``cma_top`` and
+       ``cma_top_eco``
