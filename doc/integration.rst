@@ -11,13 +11,15 @@ and their behaviour are specified in ``doc/interface.rst``.
 Releases
 --------
 
-Two releases of the block are built from this repository, and ``make
-signoff`` signs off both. Release 1.0 (sign-off level ``cma_top``) is the
-design as frozen. Release 1.1 (level ``cma_top_eco``) is release 1.0 with one
-change, made as an ECO on its routed database: every output value lies in
--2047 to +2047 in functional mode (``doc/interface.rst``, Outputs). Use
-release 1.1 for a new chip. The table gives what changes for the chip between
-the two.
+Three releases of the block are built from this repository, and ``make
+signoff`` signs off all three. Release 1.0 (sign-off level ``cma_top``) is
+the design as frozen. Release 1.1 (level ``cma_top_eco``) is release 1.0 with
+one change, made as an ECO on its routed database: every output value lies in
+-2047 to +2047 in functional mode (``doc/interface.rst``, Outputs). Release
+1.2 (level ``cma_top_spare``) is release 1.1 with tied-off spare cell groups
+added as an ECO on its routed database, for later changes in the metal and
+via layers alone (``doc/plan.rst``, Spare cells). Use release 1.2 for a new
+chip. The table gives what changes for the chip between the three.
 
 .. list-table::
    :header-rows: 1
@@ -25,47 +27,72 @@ the two.
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Output values in functional mode
      - -2048 to +2047
      - -2047 to +2047
+     - as release 1.1
    * - Committed views
      - ``views/``
      - ``views-eco/``
+     - ``views-spare/``, with the spare list ``cma_top_spares.txt``
    * - Build outputs (GDS, DEF, netlist, SPEF)
      - ``make views``, into ``build/views/``
      - ``make eco-views``, into ``build/eco/views/``
+     - ``make spare-views``, into ``build/spare/views/``
    * - Outline, pins, pin order, supply pins, grid
      - as placed
      - unchanged (the abstract differs in its header line only, and the pin
        list is the same file)
+     - unchanged, as in release 1.1
    * - Cells
      - as routed
      - 70 cells added beside the output registers, none moved or removed;
        412 nets rerouted
+     - 1,480 spare and tie cells added in 90 groups, none of release 1.1
+       moved, removed or resized; 509 nets rerouted, none reconnected
    * - Scan chains
      - 8 on ``clk``, 1 on ``ring_clk``
      - unchanged (the same file)
+     - unchanged (the same file); the 152 spare flip-flops are on no chain
    * - Clock arrival in the plain SDC
      - 1.9239 to 2.1264 ns at the slow corner
      - 0.1 ps later
+     - 0.2 ps later than release 1.1
    * - Worst output setup slack in the models (slow, fast)
      - +1.250 ns, +2.671 ns
      - +1.276 ns, +2.680 ns
+     - +1.276 ns, +2.679 ns
    * - Worst output hold slack in the models (slow, fast)
      - +0.367 ns, +0.098 ns
      - +0.369 ns, +0.100 ns
+     - +0.369 ns, +0.100 ns
 
-The input and ring port figures of the two models agree within 1.3 ps. For
-a chip that used release 1.0, read the views of ``views-eco/``, time the top
-again with the new models, and run LVS with the new netlist. The floorplan,
-the supply connection and the scan patterns' chain order stay as they were.
+The input and ring port figures of the three models agree within 1.3 ps, and
+those of releases 1.1 and 1.2 within 0.2 ps.
+For a chip that used release 1.0 or 1.1, read the views of ``views-spare/``,
+time the top again with the new models, and run LVS with the new netlist,
+which holds the spares. The floorplan, the supply connection and the scan
+patterns' chain order stay as they were.
+
+Spare cells. Each group of release 1.2 holds spare gates, two spare scan
+flip-flops and the tie cells that hold every spare input low, and each output
+value has a small group of wide gates beside its port registers.
+``views-spare/cma_top_spares.txt`` lists every group with its centre and
+cells, and the nearest leaf nets of the ``clk`` tree that still take a load.
+A change that uses a spare cuts its tie wire and routes the new connections in
+metal and vias. A spare flip-flop then takes its clock from the listed leaf
+net, which adds a sink to the block's clock tree, so the change states it and
+the block is timed again. The spares draw leakage alone (the sign-off's peak
+power rose by 0.01 mW).
 
 Views
 -----
 
-The text views of release 1.0 are committed under ``views/`` and those of
-release 1.1 under ``views-eco/``, with the same file names. The paths below
-are those of release 1.0. ``make views`` writes them
+The text views of release 1.0 are committed under ``views/``, those of
+release 1.1 under ``views-eco/`` and those of release 1.2 under
+``views-spare/``, with the same file names. The paths below are those of
+release 1.0. ``make views`` writes them
 again from the routed database into ``build/views/``, with the layout, the
 netlist and the parasitics, and ``make views-update`` copies the text views
 back into ``views/``. The sign-off proves that each committed text view equals
@@ -105,10 +132,12 @@ figures allowed to differ by 1% or 0.5 ps).
    * - SHA-256 sums of all of the above and the text views
      - ``build/views/SHA256SUMS``
 
-The netlist, GDS, DEF and SPEF are not committed. A release record gives
-their SHA-256 sums (``runs/release-1.0.rst``, ``runs/release-1.1.rst``). IR
-drop and current density of release 1.1 at peak load are in
-``runs/em-ir.txt`` and ``runs/rail-model.txt``.
+The netlist, GDS, DEF and SPEF are not committed. Their SHA-256 sums are, in
+``SHA256SUMS`` of each views folder, and the sign-off proves that a build
+gives the same sums. The GDS is written without time stamps and the SPEF with
+a fixed date line, so that a rebuild gives the same files. IR drop and current
+density of release 1.2 at peak load are in ``runs/em-ir.txt`` and
+``runs/rail-model.txt``.
 
 The timing models are written one corner to a session, since a session with
 both corners loaded gives the fast model the slow clock-to-output and hides
@@ -192,7 +221,7 @@ current that leaves each tap's box into the grid. Current scales with power,
 so the column at 1.25 times peak is the first times 1.25. The five taps of
 each net add up to the net's current within 0.02%.
 
-.. list-table:: Supply current of each tap, release 1.1, run release-1.1
+.. list-table:: Supply current of each tap, release 1.2, run release-1.2
    :header-rows: 1
 
    * - Tap (VDD x, VSS x in um)
@@ -201,20 +230,20 @@ each net add up to the net's current within 0.02%.
      - VSS at peak (mA)
      - VSS at 1.25 x peak (mA)
    * - 1 (240.08, 290.08)
-     - 10.070
-     - 12.588
+     - 10.080
+     - 12.600
      - 10.680
      - 13.350
    * - 2 (640.08, 690.08)
-     - 12.830
-     - 16.037
-     - 12.950
-     - 16.188
+     - 12.820
+     - 16.025
+     - 12.940
+     - 16.175
    * - 3 (1,140.08, 1,090.08)
      - 11.930
      - 14.912
-     - 11.290
-     - 14.112
+     - 11.300
+     - 14.125
    * - 4 (1,540.08, 1,490.08)
      - 11.250
      - 14.062
@@ -223,13 +252,16 @@ each net add up to the net's current within 0.02%.
    * - 5 (1,940.08, 1,890.08)
      - 10.750
      - 13.437
-     - 10.830
-     - 13.537
+     - 10.840
+     - 13.550
    * - Net
      - 56.830
      - 71.037
-     - 56.830
-     - 71.037
+     - 56.840
+     - 71.050
+
+The taps of releases 1.0 and 1.1 differ from these by at most 0.01 mA (run
+release-1.1).
 
 Power
 -----
@@ -240,7 +272,7 @@ The sign-off measures it at the typical corner. ``make figures`` measures it
 at the slow and fast corners with the same switching activity, on the views'
 libraries and parasitics.
 
-.. list-table:: Power at peak load, run release-1.1 (level cma_top_eco)
+.. list-table:: Power at peak load, run release-1.2 (level cma_top_spare)
    :header-rows: 1
 
    * - Corner
@@ -248,17 +280,20 @@ libraries and parasitics.
      - Leakage (mW)
      - Supply current at peak (mA)
    * - Typical, 1.20 V, 25 C (sign-off)
-     - 68.20
+     - 68.21
      - 0.014
-     - 56.83
+     - 56.84
    * - Slow, 1.08 V, 125 C
-     - 53.76
-     - 0.066
-     - 49.78
+     - 53.77
+     - 0.067
+     - 49.79
    * - Fast, 1.32 V, -40 C
-     - 81.18
-     - 0.031
-     - 61.50
+     - 81.20
+     - 0.032
+     - 61.52
+
+The spares of release 1.2 add leakage alone, and release 1.1 reads 0.01 to
+0.02 mW lower at each corner (run release-1.1).
 
 The typical figure includes the SRAM access power that the specification
 derives from the macro's data sheet, 0.159 mW for each of the 12 macros and
@@ -316,7 +351,8 @@ register figures.
 
 Release 1.0 differs by at most 4 ps in any of these figures (run
 release-1.0), since the ECO's detailed route moved some clock wires beside the
-new cells.
+new cells. Release 1.2 differs by at most 1 ps (run release-1.2), and its 152
+spare flip-flops, whose clock pins are tied, are not among the pins measured.
 
 The port registers are the 97 that ``in_*`` feeds and the 172 that drive
 ``cap*`` and ``res_*``. Their largest distance from the registers' mean is
@@ -358,8 +394,8 @@ slack of each port group with the block's own sign-off at each corner. At the
 inputs the two must agree within 10 ps. At the outputs the views may read
 lower by up to 100 ps (or higher by up to 10 ps), because the sign-off removes the pessimism of the clock path
 that a launching register shares with the reference register, which a model
-cannot remove. The comparisons of the releases are in ``runs/release-1.0.rst``
-and ``runs/release-1.1.rst``.
+cannot remove. The comparisons of the releases are in ``runs/release-1.0.rst``,
+``runs/release-1.1.rst`` and ``runs/release-1.2.rst``.
 
 Test
 ----
@@ -373,3 +409,8 @@ flip-flops each) and one on ``ring_clk`` (bit 8, 203 flip-flops).
 ``scan_in`` to ``scan_out``, for ATPG at the top. Every link is
 non-inverting, and ``scan_out`` is held low outside shift. ``make check-scan``
 shifts a known pattern through every chain of the final netlist.
+
+The spare flip-flops of release 1.2 are on no chain and are held in reset by
+their tie cells, so their outputs stay at 0 in shift and capture. An ATPG
+tool sees them as untestable, with their tied inputs, and the logic that they
+would feed does not exist until a later change uses them.
