@@ -6,12 +6,14 @@ records (``mutants-01.rst``, ``mutants-02.rst``, ``mutants-03.rst`` and, for
 release 1.1, ``range-01.rst``). Runs up to release-02 are
 of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
-itself (``signoff run ... --record``), from run record-1.1 for both levels,
-and ``em-ir.txt`` and ``rail-model.txt`` by the checks of run release-1.1 at
-``cma_top_eco``. Where a row gives two figures, they are those of
-``cma_top`` and ``cma_top_eco``. Setup figures are at the slow corner
-(1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before the clock
-tree the clocks are ideal. Area is the standard-cell area without the macros.
+itself (``signoff run ... --record``), from run record-1.1 for ``cma_top``
+and ``cma_top_eco`` and from run record-1.2 for ``cma_top_spare``, and
+``em-ir.txt`` and ``rail-model.txt`` by the checks of run release-1.2 at
+``cma_top_spare``. Where a row gives two or three figures, they are those of
+``cma_top``, ``cma_top_eco`` and ``cma_top_spare``. Setup figures are at the
+slow corner (1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before
+the clock tree the clocks are ideal. Area is the standard-cell area without
+the macros.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +275,63 @@ tree the clocks are ideal. Area is the standard-cell area without the macros.
      - 0
      - 924,083, 924,769
      - ``release-1.1.rst``
+   * - spare-01, tries 1 to 5
+     - uncommitted drafts of the stage before 374a193
+     - Spare stage: stopped on an I/O group's centre over a macro row, then on
+       instance names at ``write_def``; routed 80 groups with a worst reach
+       of 209.7 um and discarded; then stopped on groups without room within
+       20 and 40 um of their planned centres
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spare-01.rst``
+   * - spare-01
+     - ae59926
+     - Spare stage on the routed release 1.1: 90 groups, 1,480 cells, worst
+       reach 187.7 um, 509 nets rerouted; sign-off at ``cma_top_spare`` with
+       every check passed but ``record``
+     - +0.292 in the stage, +0.648 at sign-off
+     - 0
+     - +0.039 in the stage, +0.058 at sign-off
+     - 0
+     - 0
+     - 948,828
+     - ``spare-01.rst``
+   * - record-1.2
+     - ae59926, recorded in 9fef281
+     - Sign-off of ``cma_top_spare`` in the working build with ``--record``,
+       SIGNOFF PASS with 31 checks passed, and its figures written to
+       ``signoff.csv``
+     - +0.648 at sign-off
+     - 0
+     - +0.058 at sign-off
+     - 0
+     - 0
+     - 948,828
+     - ``spare-01.rst``
+   * - kit-libraries-1.2
+     - 9fef281
+     - Timing checks of the spare layout with the kit's current cell
+       libraries, all passed
+     - +0.389 at sign-off
+     - 0
+     - +0.007 at sign-off
+     - 0
+     - 0
+     - 948,828
+     - ``release-1.2.rst``
+   * - release-1.2
+     - dabd0f3
+     - The three levels to GDS and views from a clean checkout, whole
+       sign-off of each with ``--release``, SIGNOFF PASS at all three with
+       nothing pending, every project check passed
+     - +0.643, +0.648, +0.648 at sign-off
+     - 0
+     - +0.059, +0.059, +0.058 at sign-off
+     - 0
+     - 0
+     - 924,083, 924,769, 948,828
+     - ``release-1.2.rst``
