@@ -68,7 +68,8 @@
       "+test=overrun",
       "+test=saturation",
       "+test=range",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=wait_long,wait_both,wait_pulse,restart_count,overrun_count,burst,revision,reset_access"
     ]
   },
   "spec": "doc/plan.rst",
