@@ -7,14 +7,18 @@ import sys
 # Limits, with distances in um of |dx| + |dy| between centres
 REACH_UM = 200.0
 GROUP_SPREAD_UM = 25.0
-TIE_NET_PINS = 8
 POSITION_TOLERANCE_UM = 0.01
+
+# A tie net has at most 8 pins, its tie cell included, in every release
+TIE_NET_PINS = 8
+TIE_NET_LOADS = TIE_NET_PINS - 1
 
 SPARE_KINDS = "nand2b|nand2|nand4|nor2|nor4|inv|a22oi|o21ai|mux2|xor2|buf|sdfrbp|tielo"
 SPARE_NAME = re.compile(rf"^spare_(.+)_({SPARE_KINDS})(\d+)$")
 FILL_MASTER = re.compile(r"^sg13g2_(fill|decap)_")
 TIE_MASTER = "sg13g2_tielo"
 TIE_PIN = "L_LO"
+OPEN = "-"
 
 faults = []
 
@@ -114,11 +118,20 @@ def read_def(path, sizes):
     return cells, nets
 
 
-def read_list(path):
+def read_list(path, change=None):
+    """Read a spare list, and into change the release and, from release 1.3,
+    the used spares, their pins and the existing pins on tie nets."""
     groups, listed = {}, {}
+    release = None
+    used, pin_lines, tie_lines = set(), {}, {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             words = line.split()
+            if number == 1:
+                found = re.search(r"\brelease (\d+)\.(\d+)\b", line)
+                if not line.startswith("#") or not found:
+                    give_up(f"{path} line 1 names no release: {line.strip()}")
+                release = (int(found[1]), int(found[2]))
             try:
                 if not words or words[0].startswith("#"):
                     continue
@@ -128,14 +141,32 @@ def read_list(path):
                     # Read each clock leaf beside the group, a net with its loads and distance
                     for loads, reach in zip(words[7::3], words[8::3]):
                         int(loads), float(reach)
-                elif words[0] == "cell" and len(words) == 6:
+                elif words[0] == "cell" and (len(words) == 6 or len(words) == 7 and words[6] == "used"):
                     listed[words[2]] = (words[1], words[3], (float(words[4]), float(words[5])))
+                    if len(words) == 7:
+                        used.add(words[2])
+                elif words[0] == "pin" and len(words) == 4:
+                    key = (words[1].replace("\\", ""), words[2])
+                    if key in pin_lines:
+                        fail(f"{path} line {number} repeats the pin line of {key[0]}/{key[1]}")
+                    pin_lines[key] = words[3].replace("\\", "")
+                elif words[0] == "tie" and len(words) == 4:
+                    key = (words[2].replace("\\", ""), words[3])
+                    if key in tie_lines:
+                        fail(f"{path} line {number} repeats the tie line of {key[0]}/{key[1]}")
+                    tie_lines[key] = words[1].replace("\\", "")
                 else:
                     raise ValueError
             except ValueError:
-                give_up(f"{path} line {number} is not a group or cell line: {line.strip()}")
+                give_up(f"{path} line {number} is not a group, cell, pin or tie line: {line.strip()}")
     if not groups or not listed:
         give_up(f"{path} lists no groups or no cells")
+
+    # Release 1.2 lists use no spare, so they hold no marks, pins or ties
+    if release < (1, 3) and (used or pin_lines or tie_lines):
+        fail(f"{path} is a list of release {release[0]}.{release[1]} but marks used spares, pins or ties")
+    if change is not None:
+        change.update(release=release, used=used, pins=pin_lines, ties=tie_lines)
     return groups, listed
 
 
@@ -153,7 +184,8 @@ def main():
         print(f"reading {lef_path}")
         sizes, lef_pins = read_lef(lef_path)
         print(f"reading {list_path}")
-        groups, listed = read_list(list_path)
+        change = {}
+        groups, listed = read_list(list_path, change)
         print(f"reading {def_path}")
         cells, nets = read_def(def_path, sizes)
     except OSError as error:
@@ -205,11 +237,16 @@ def main():
 
     # Check the ties and open outputs
     print("checking the spare pins")
+    metal = change["release"] >= (1, 3)
+    used = change["used"]
     pin_net = {}
+    cell_pins = {}
     for net, pins in nets.items():
-        for pin in pins:
-            pin_net[pin] = net
+        for cell, pin in pins:
+            pin_net[(cell, pin)] = net
+            cell_pins.setdefault(cell, {})[pin] = net
     tie_nets = {}
+    tie_drivers = {}
     for name, group in sorted(spares.items()):
         master = cells[name][0]
         if master not in lef_pins:
@@ -220,6 +257,9 @@ def main():
             if master == TIE_MASTER and pin == TIE_PIN:
                 if net:
                     tie_nets[net] = group
+                    tie_drivers.setdefault(net, []).append(name)
+            elif name in used:
+                continue
             elif direction == "OUTPUT":
                 if net:
                     fail(f"spare output {name}/{pin} is on net {net}")
@@ -230,13 +270,86 @@ def main():
                     fail(f"spare input {name}/{pin} is on {net or 'no net'}, not on a tie net of {group}")
             else:
                 fail(f"pin {pin} of {master} has no direction in {lef_path}")
+
+    # Compare the used spares with their pin lines
+    if metal:
+        print(f"checking {len(used)} used spares against their pin lines")
+    for (name, pin), net in sorted(change["pins"].items()):
+        if name not in cells:
+            fail(f"pin line names {name}, which the layout does not have")
+        elif name not in spares:
+            fail(f"pin line names {name}, which is no spare")
+        elif name not in used:
+            fail(f"pin line names spare {name}, which is not marked used")
+        if net != OPEN and net not in nets:
+            fail(f"pin line of {name}/{pin} names net {net}, which the layout does not have")
+    for name in sorted(used & set(spares)):
+        master = cells[name][0]
+        layout = cell_pins.get(name, {})
+        for pin in sorted(set(lef_pins.get(master, {})) | set(layout) | {pin for cell, pin in change["pins"] if cell == name}):
+            net = layout.get(pin)
+            listed_net = change["pins"].get((name, pin))
+            if pin not in lef_pins.get(master, {}):
+                fail(f"used spare {name} has pin {pin} on {net or 'no net'}, and {master} has no such signal pin")
+            elif listed_net is None:
+                fail(f"used spare {name}/{pin} is on {net or 'no net'} and has no pin line")
+            elif listed_net != (net or OPEN):
+                fail(f"used spare {name}/{pin} is on {net or 'no net'} in the layout and on {listed_net} in the list")
+
+    # Check the existing pins that the list puts on tie nets
+    if metal:
+        print(f"checking {len(change['ties'])} tie pins of existing cells")
+    for (name, pin), net in sorted(change["ties"].items()):
+        if net not in nets:
+            fail(f"tie line names net {net}, which the layout does not have")
+        elif net not in tie_nets:
+            fail(f"tie line names net {net}, which no spare tie cell drives")
+        if name not in cells:
+            fail(f"tie line names {name}, which the layout does not have")
+            continue
+        if name in spares:
+            fail(f"tie line names spare {name}, which needs pin lines instead")
+            continue
+        direction = lef_pins.get(cells[name][0], {}).get(pin)
+        if direction is None:
+            fail(f"tie line names {name}/{pin}, which {cells[name][0]} does not have")
+        elif direction != "INPUT":
+            fail(f"tie line names {name}/{pin}, which is no input")
+        elif pin_net.get((name, pin)) != net:
+            fail(f"tie pin {name}/{pin} is on {pin_net.get((name, pin)) or 'no net'} in the layout and on {net} in the list")
+
+    # Hold each tie net to its own tie cell and listed loads
     for net, group in sorted(tie_nets.items()):
-        if len(nets[net]) > TIE_NET_PINS:
-            fail(f"tie net {net} has {len(nets[net])} pins, more than {TIE_NET_PINS}")
-        for cell, pin in nets[net]:
-            if spares.get(cell) != group:
-                fail(f"tie net {net} of {group} reaches {cell}/{pin}, which is no spare of {group}")
+        if not metal:
+            if len(nets[net]) > TIE_NET_PINS:
+                fail(f"tie net {net} has {len(nets[net])} pins, more than {TIE_NET_PINS}")
+            for cell, pin in nets[net]:
+                if spares.get(cell) != group:
+                    fail(f"tie net {net} of {group} reaches {cell}/{pin}, which is no spare of {group}")
+            continue
+        drivers = tie_drivers[net]
+        if len(drivers) > 1:
+            fail(f"tie net {net} joins the outputs of {len(drivers)} tie cells, {', '.join(drivers)}")
+        loads = [(cell, pin) for cell, pin in nets[net] if cell not in drivers or pin != TIE_PIN]
+        if len(loads) > TIE_NET_LOADS:
+            fail(f"tie net {net} has {len(loads)} loads, more than {TIE_NET_LOADS}")
+        for cell, pin in loads:
+            direction = lef_pins.get(cells.get(cell, ("", None))[0], {}).get(pin)
+            if cell in used:
+                allowed = direction == "INPUT" and change["pins"].get((cell, pin)) == net
+            elif cell in spares:
+                allowed = direction == "INPUT" and spares[cell] == group
+            else:
+                allowed = change["ties"].get((cell, pin)) == net
+            if not allowed:
+                fail(f"tie net {net} of {group} reaches {cell}/{pin}, which is neither an input of an unused spare of {group}"
+                     " nor a pin that the list puts on it")
     print(f"tie nets: {len(tie_nets)}, the largest with {max((len(nets[net]) for net in tie_nets), default=0)} pins")
+    masters = {}
+    for name in used:
+        masters[listed[name][1]] = masters.get(listed[name][1], 0) + 1
+    kinds = f" ({', '.join(f'{count} {master}' for master, count in sorted(masters.items()))})" if masters else ""
+    print(f"used spares: {len(used)}{kinds}, tie pins: {len(change['ties'])} on {len(set(change['ties'].values()))} tie nets")
 
     # Measure the reach from every standard cell to its nearest group
     centres = [(group, entry["centre"]) for group, entry in groups.items()]
