@@ -9,6 +9,10 @@ include eco-bench.mk
 include spare.mk
 include spare-checks.mk
 include sram-power.mk
+include metal.mk
+include metal-checks.mk
+include masks.mk
+include metal-bench.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml
@@ -18,59 +22,71 @@ SIGNOFF_CORES ?= 8
 
 # Lock, design description, testbench, mutants and coverage, as CI runs them
 # The ECO level runs its lock, design description and testbench on the
-# patched copy, and the spare level, which keeps that function, its lock and
-# design description. Both run alongside the first level's run, with their
-# logs printed after it, and their mutants run in make signoff.
-test: eco-sources
+# patched copy, the spare level, which keeps that function, its lock and
+# design description, and the metal level its lock, design description and
+# testbench on the twice-patched copy. They run alongside the first level's
+# run, with their logs printed after it, and their mutants run in make signoff.
+test: eco-sources metal-sources
 	@mkdir -p build/signoff
-	@$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test-eco \
+	@$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 3 --out build/signoff/test-eco \
 	  > build/signoff/test-eco.log 2>&1 & eco=$$!; \
-	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design -j 2 --out build/signoff/test-spare \
+	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design -j 1 --out build/signoff/test-spare \
 	  > build/signoff/test-spare.log 2>&1 & spare=$$!; \
+	$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench -j 3 --out build/signoff/test-metal \
+	  > build/signoff/test-metal.log 2>&1 & metal=$$!; \
 	status=0; \
 	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/test || status=1; \
 	wait $$eco || status=1; \
 	wait $$spare || status=1; \
+	wait $$metal || status=1; \
 	echo "$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench"; \
 	cat build/signoff/test-eco.log; \
 	echo "$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design"; \
 	cat build/signoff/test-spare.log; \
+	echo "$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench"; \
+	cat build/signoff/test-metal.log; \
 	exit $$status
 
 # Constraints of the placed design before routing
 signoff-early: $(FLOW_DIR)/5_scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_scan_stitch.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Constraints of the two ECO levels, which CI does not place, on the
-# synthesis of the patched RTL, run side by side
-signoff-early-eco: $(ECO_SYN_NETLIST)
+# Constraints of the three ECO levels, which CI does not place, on the
+# synthesis of the patched and the twice-patched RTL, run side by side
+signoff-early-eco: $(ECO_SYN_NETLIST) $(METAL_SYN_NETLIST)
 	@$(SIGNOFF) run $(SPARE_CONFIG) --early $(ECO_SYN_NETLIST) -j 2 --out build/signoff/early-spare \
 	  > build/signoff/early-spare.log 2>&1 & spare=$$!; \
+	$(SIGNOFF) run $(METAL_CONFIG) --early $(METAL_SYN_NETLIST) -j 2 --out build/signoff/early-metal \
+	  > build/signoff/early-metal.log 2>&1 & metal=$$!; \
 	status=0; \
 	echo "$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYN_NETLIST)"; \
 	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYN_NETLIST) -j 2 --out build/signoff/early-eco || status=1; \
 	wait $$spare || status=1; \
+	wait $$metal || status=1; \
 	echo "$(SIGNOFF) run $(SPARE_CONFIG) --early $(ECO_SYN_NETLIST)"; \
 	cat build/signoff/early-spare.log; \
+	echo "$(SIGNOFF) run $(METAL_CONFIG) --early $(METAL_SYN_NETLIST)"; \
+	cat build/signoff/early-metal.log; \
 	exit $$status
 
 # Everything CI checks on a clean checkout
 ci: test flow-ci check-ci-bad equivalence-place signoff-early signoff-early-eco check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad check-rail-pieces-bad \
-    check-power-sources check-power-sources-bad check-state check-state-bad
+    check-power-sources check-power-sources-bad check-state check-state-bad check-drop-bad
 	@echo "CI PASS"
 
-# Whole sign-off of the three levels, each followed by the project's own checks
+# Whole sign-off of the four levels, each followed by the project's own checks
 # Release 1.0 (cma_top) is signed off first, then its ECO (cma_top_eco,
-# release 1.1), then the spare cells on that (cma_top_spare, release 1.2).
+# release 1.1), the spare cells on that (cma_top_spare, release 1.2), and the
+# metal-only change on those (cma_top_metal, release 1.3).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs. The project's
 # checks run even when a sign-off fails, and any failure fails the goal.
 SIGNOFF_FLAGS ?=
 RELEASE_CHECKS := check-em check-rail-pieces check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
                   check-floorplan check-views check-views-bad figures figures-bad check-state check-state-bad \
                   sram-power sram-power-bad
-signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spare-views
+signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spare-views metal-synth metal-gds metal-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(RELEASE_CHECKS) EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
@@ -78,13 +94,16 @@ signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spa
 	$(MAKE) -k eco-checks equivalence-eco check-range-bad check-clamp-faults || status=1; \
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k spare-checks equivalence-spare $(SPARE_BAD_CHECKS) || status=1; \
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k metal-checks equivalence-metal $(METAL_RELEASE_CHECKS) || status=1; \
 	exit $$status
 
-# Timing of the three routed levels with the kit's current cell libraries
+# Timing of the four routed levels with the kit's current cell libraries
 signoff-kit-libraries:
 	$(SIGNOFF) run signoff/cma_top.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries
 	$(SIGNOFF) run signoff/cma_top_eco.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-eco
 	$(SIGNOFF) run signoff/cma_top_spare.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-spare
+	$(SIGNOFF) run signoff/cma_top_metal.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-metal
 
 # Hand-off views of the routed block
 # Each corner's views are written in a session of its own. The text views
