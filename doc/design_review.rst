@@ -406,3 +406,71 @@ needs. The spare list names the nearest free-running leaf and the nearest
 gated leaf of each group. In run spare-01 the free-running leaf lies within
 100 um of the centre for 58 of the 90 groups, and up to 486 um away in the
 north-west, where stage 3's logic is behind clock gates.
+
+Review of change 3
+------------------
+
+Release 1.3 changes the counting rule of ``dropped`` and adds the
+``revision`` field, in the metal and via layers of the routed release 1.2.
+The change was read against the requirements, the released interface, the
+framing, ring and crossing RTL, the spare list of release 1.2 and the
+sign-off's help: the post-reset wait was worked cycle by cycle for each reset
+order, the counting rule against the software's alarm, and the ring's replay
+after its reset. The change adds no crossing, and the ring path that it
+touches had 26.7 ns of setup slack in release 1.2 (run metal-01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 33
+     - Post-reset wait (finding 23). After a core reset with the ring idle,
+       the ring's request is already up when ``rst_n`` rises, so strobes are
+       ignored at only 5 ``clk`` edges, not 25 to 35. At 72-cycle spacing a
+       test of "``dropped`` = 0 after reset" passes release 1.2 in about 13
+       runs of 14, and at one strobe per cycle stage 1 overruns after 2N
+       accepted strobes, so "0" fails release 1.3 as well.
+     - Medium
+     - The specification gives the wait for each reset order, derived from
+       the RTL and measured. The testbench puts a strobe at every ignored
+       edge for each order and ends its bursts before 2N accepted strobes.
+     - Runs ``wait_long``, ``wait_pulse``, ``wait_both`` and
+       ``reset_access`` of the release 1.3 testbench, and ``burst`` (one
+       strobe a cycle, ending before stage 1 overruns). Each passes on
+       release 1.3 and fails on release 1.2 (``make check-drop-bad``)
+   * - 34
+     - Restart (finding 24). A change from 256 to 64 samples discards and
+       counts about 730 strobes while the stages drain, so the alarm fires on
+       the software's own reconfiguration, and an overrun in that interval
+       cannot be told apart.
+     - Medium
+     - ``dropped`` counts only the strobes of blocks that an overrun discards
+       at stage 1, and the restart flag reports restarts.
+     - Run ``restart_count`` (``dropped`` = 0 with the restart flag set) and
+       run ``overrun_count``, which still counts every strobe of the
+       discarded block
+   * - 35
+     - Replay after a ring reset (finding 25). A load held by the ring's
+       reset synchronizer and followed by two shifts is replayed over a zero
+       frame, where the field's 1 would belong at bit 18, so a patch that
+       sets bit 20 on a replayed load reads ``revision`` = 4 or 2.
+     - Low
+     - The specification states that the replayed frame reads ``revision`` =
+       0 like the rest of that frame. The multiplexer takes the inverted
+       first-cycle register of the ring, so bit 20 alone changes.
+     - Run ``revision``, with a load in each of the first three edges after
+       ``ring_rst_n`` rises and ``revision`` = 4'd1 in every later frame
+   * - 36
+     - Spare checks (finding 26). The release 1.2 check fails a spare output
+       on a net, a spare input off its tie net and a tie net that reaches an
+       existing cell, which the change needs.
+     - Low
+     - At release 1.3 the check takes the used spares and tie pins from the
+       spare list of release 1.3 and holds every other spare as before.
+     - ``make check-spare-metal``, and ``make check-spare-metal-bad`` with a
+       used spare that the list does not name

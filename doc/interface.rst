@@ -263,8 +263,12 @@ Status frame
      - Sticky, input was discarded for a shorter block length
    * - 19:4
      - ``dropped``
-     - Discarded input strobes, saturating at 65535
-   * - 63:20
+     - Input strobes of the blocks that an overrun discarded at stage 1,
+       saturating at 65535 (release 1.3; see below for earlier releases)
+   * - 23:20
+     - ``revision``
+     - Read-only, 4'd1 in release 1.3
+   * - 63:24
      -
      - 0
 
@@ -272,6 +276,38 @@ The status frame is the core's status as snapshotted at the last completed
 transfer. A transfer completes within 8 ``ring_clk`` cycles of the load that
 started it when none is in progress. To read the current status, load a frame,
 wait at least 8 ``ring_clk`` cycles, load again and shift the status out.
+
+Drop count and revision. Up to release 1.2, ``dropped`` counts every strobe
+that the core discards: the strobes that it ignores after a core reset until
+its post-reset transfer is captured (the strobe of the first cycle after
+``rst_n`` rises among them), the strobes that a restart discards, and the
+strobes of the blocks that an overrun discards at stage 1. The first two kinds
+follow from your own resets and reconfigurations, so from release 1.3 only
+the last kind is counted, and a non-zero count always means an overload. The
+restart and overrun flags are the same in every release. Read ``revision`` to
+tell which rule applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``dropped`` counts
+     - ``revision``
+   * - 1.0 to 1.2
+     - Strobes ignored after a core reset until the post-reset transfer is
+       captured, strobes discarded during a restart, and strobes of blocks
+       discarded by an overrun at stage 1
+     - 0
+   * - 1.3
+     - Strobes of blocks discarded by an overrun at stage 1
+     - 4'd1
+
+The replayed frame after a ring reset. The ring's reset synchronizer holds the
+shift register for two ``ring_clk`` edges after ``ring_rst_n`` rises. A load
+in those edges or on the first free edge after them is replayed on that first
+free edge over a frame of zeros, so the status frame of that load reads all
+zeros, ``revision`` included, and only the bits shifted in after the load can
+be set. Every later load captures the status frame with ``revision`` = 4'd1.
 
 Transfers
 ~~~~~~~~~
@@ -298,9 +334,42 @@ is a full reset of its domain.
 weights, coefficients, status and pending settings of the core return to their
 reset state. The core then asks the ring for a transfer of its current
 configuration. Strobes are ignored while ``rst_n`` is low. From the release
-until the transfer has been captured, strobes are ignored and counted in
-``dropped``. The first accepted sample starts a block with the ring's
-settings.
+until the transfer has been captured, strobes are also ignored, and from
+release 1.3 they are not counted in ``dropped``. The first accepted sample
+starts a block with the ring's settings.
+
+Post-reset wait. The core's reset is released at the second ``clk`` edge
+after ``rst_n`` rises. The ring synchronizes the core's transfer request in
+two ``ring_clk`` edges and raises its request on the next, the core
+synchronizes that in two ``clk`` edges, captures the transfer on the next and
+accepts strobes one edge later. How long the core waits therefore depends on
+what the ring is doing when ``rst_n`` rises. The table counts the ``clk``
+edges after ``rst_n`` rises at which ``in_strobe`` is ignored, and gives the
+figures that the testbench measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset order
+     - Derived from the RTL (``clk`` edges ignored)
+     - Measured in the testbench
+   * - Long core reset, ring idle and out of reset
+     - 5, since the ring's request is already up when ``rst_n`` rises
+     - 5 at each of the 7 release phases
+   * - Core reset pulse shorter than one ``ring_clk`` period
+     - 2 to 3 ``ring_clk`` periods from the fall of ``rst_n`` plus 4 edges,
+       about 17 to 24 less the pulse's length in ``clk`` cycles
+     - 14 to 20 for a pulse of 3 cycles, over 7 phases
+   * - Both resets rising together
+     - 4 to 5 ``ring_clk`` periods plus 4 edges, about 31 to 39
+     - 31 to 37 over 7 phases
+
+The measured figures are those of the testbench's runs ``wait_long``,
+``wait_pulse`` and ``wait_both`` on the release 1.3 RTL, which release the
+resets once in each of 7 consecutive ``clk`` cycles of a ``ring_clk`` period
+and send a strobe in every cycle from the first one after ``rst_n`` rises.
+Software that waits 40 cycles after it releases the resets, or polls for the
+first output, is clear of all three orders.
 
 A core reset that falls within about 100 ns of the acknowledge of a
 transfer can rewrite the status snapshot while the ring captures it. That
@@ -324,7 +393,12 @@ Outcomes where requests meet
    * - ``in_strobe`` while ``rst_n`` is low
      - Ignored, not counted
    * - ``in_strobe`` in the first cycle after ``rst_n`` rises
-     - Ignored and counted, since the core waits for its configuration
+     - Ignored, since the core waits for its configuration. Counted in
+       ``dropped`` up to release 1.2, not counted from release 1.3
+   * - ``in_strobe`` after that and before the post-reset transfer is
+       captured
+     - Ignored. Counted in ``dropped`` up to release 1.2, not counted from
+       release 1.3
    * - ``in_strobe`` after the post-reset transfer is captured
      - Accepted, starts a block
    * - Strobes closer than 72 cycles
@@ -341,8 +415,9 @@ Outcomes where requests meet
      - Applies from the next block
    * - Shorter block length
      - Restart: that block's first strobe and every later one are discarded
-       and counted until all three stages are idle, the restart flag is set,
-       and the next strobe starts a block at the new length
+       until all three stages are idle, the restart flag is set, and the next
+       strobe starts a block at the new length. The discarded strobes are
+       counted in ``dropped`` up to release 1.2, not from release 1.3
    * - Stage enable cleared
      - From the next block that stage forwards blocks unchanged and emits no
        captured samples
@@ -355,7 +430,9 @@ Outcomes where requests meet
      - Traffic goes on with the core's settings
    * - ``ring_load``, ``ring_shift`` and ``ring_in`` in the first ``ring_clk``
        cycles after ``ring_rst_n`` rises
-     - Accepted in order, as in any other cycle. A load starts a transfer
+     - Accepted in order, as in any other cycle. A load starts a transfer.
+       A load in the first three edges captures a status frame of zeros,
+       ``revision`` included (see Status frame)
    * - ``clear_status`` set in a frame
      - The status snapshot of that transfer holds the flags and count before
        the clear

@@ -941,3 +941,147 @@ checked.
    * - Every target of release 1.1
      - met, with SIGNOFF PASS at ``cma_top_spare``, ``cma_top`` and
        ``cma_top_eco``
+
+Metal-only change
+-----------------
+
+Release 1.3 changes the rule of the status frame's ``dropped`` count and adds
+the ``revision`` field (``doc/interface.rst``, Status frame). It is made in
+the metal and via layers of the routed and filled release 1.2, from its spare
+cells and tie nets, so only those masks are made again. Every cell, fill and
+ties included, stays where it is, and the supply grid on TopMetal1 and
+TopVia1 is unchanged.
+
+The patch. ``eco/metal/rtl.patch`` applies to the sources of release 1.1
+(the frozen RTL with ``eco/rtl.patch``), and ``eco/metal/tb.patch`` to its
+testbench. The model holds no status, so it keeps release 1.1's patch alone.
+In ``frame_ctrl`` the count adds ``stage1_drop`` only, so the first-cycle
+term (``first_q & strobe_early``) and the discarded-strobe term
+(``strobe & !accept``) are gone, together with the first-cycle register and
+the early strobe register that fed the first. In ``ring_ctrl`` the status
+frame carries the constant 4'd1 in bits 23:20. The replayed frame after a
+ring reset is built from ``first_q``, which keeps it at zero.
+
+Cones. ``make metal-cones`` synthesizes the twice-patched RTL and compares
+the next state of every register with the netlist of release 1.2, by
+register name, on 65,536 random vectors with ``scan_en`` and ``test_mode``
+held low (``scripts/compare_cones.py``). It finds ``dropped`` bits 0 to 14
+and bit 20 of the ring's shift register changed, and the two registers of the
+first-cycle term only in release 1.2. Bit 15 changes only when the count
+saturates, which random vectors do not reach. The equivalence proof below
+covers it. In the netlist of release 1.2 each removed term is the output of
+one gate of the count's adder, so the change ties the loads of those two
+gates low and puts one multiplexer in front of the ring's bit 20.
+
+.. list-table:: Connections of release 1.3
+   :header-rows: 1
+
+   * - Change
+     - Pins
+     - Net in release 1.2
+     - Net in release 1.3
+   * - First-cycle term (``_077248_``, ``sg13g2_nor2b_1`` of
+       ``u_frame.first_q`` and ``in_strobe_early_q``) read as 0
+     - ``_077249_/A``, ``_077250_/A2``, ``_077252_/B``
+     - ``_038515_``
+     - ``spare_g02_tie3``
+   * - Discarded-strobe term (``_077255_``, ``sg13g2_and2_1`` of
+       ``in_strobe_q`` and not accept) read as 0
+     - ``_077256_/A``, ``_077283_/A2``
+     - ``_038522_``
+     - ``spare_g01_tie5``
+   * - Multiplexer select, ``ring_load``
+     - ``spare_g02_mux21/S``
+     - ``spare_g02_tie3``
+     - ``net26761`` (a buffer of the ``ring_load`` port)
+   * - Old next state of ``u_ring.shift_q[20]``
+     - ``spare_g02_mux21/A0``
+     - ``spare_g02_tie3``
+     - ``_038325_``
+   * - Inverted first-cycle register of the ring
+     - ``spare_g02_mux21/A1``
+     - ``spare_g02_tie3``
+     - ``_000205_`` (``u_ring.first_q`` stores the inverse)
+   * - New next state of ``u_ring.shift_q[20]``
+     - ``spare_g02_mux21/X``, ``u_ring.shift_q[20]$_DFFE_PP0P_/D``
+     - open, ``_038325_``
+     - ``eco_revision_d``
+
+The multiplexer passes the old next state, or on ``ring_load`` the inverted
+first-cycle register, so a load sets bit 20 except on the replayed edge after
+a ring reset, where the register is still set. Group ``g02`` is centred 112 um
+from the flip-flop, and the three tie pins that its multiplexer gives up take
+the three loads of the first-cycle term, so ``spare_g02_tie3`` keeps 8 pins.
+Every tie net keeps at most 8 pins, its tie cell included, as in release 1.2.
+
+Logic left without a load. Gates ``_077248_`` and ``_077255_`` drive nets
+with no load. The registers ``u_frame.first_q`` and ``in_strobe_early_q``
+stay clocked and on their scan chain, where the first feeds the second's scan
+input and the second the scan input of ``u_cfg_sync.refresh_q``, and in
+functional mode they feed only ``_077248_``. The scan chains are therefore the
+nine chains of release 1.2, in the same order.
+
+The stage. ``flow/metal_eco.tcl`` (``make metal-route``) reads the routed
+and filled database of release 1.2, which the unchanged scripts rebuild, and
+the spare list of release 1.2. It checks that each named gate reads the
+registers of its term, finds the nearest free ``sg13g2_mux2_2`` to the
+flip-flop, the nearest net of the ``ring_load`` buffer tree with a load to
+spare and, for each load of a term, the nearest spare tie net with fewer than
+8 pins. It moves the pins, destroys the wires of every touched net, routes
+them in an incremental global and detailed route, and fails on any antenna
+violation, since only the router's layer changes may mend one. It adds,
+removes, moves and resizes no cell and takes out no fill, and it checks both
+against the start. It writes the database, DEF, netlist, GDS and the spare
+list of release 1.3, compares every net with the start DEF, and fails if a
+net that it did not touch changed its pins.
+
+Spare list of release 1.3. ``views-metal/cma_top_spares.txt`` is the list of
+release 1.2 with every used spare marked ``used``, a ``pin`` line for each
+pin of a used spare with its net, and a ``tie`` line for each existing pin on
+a spare tie net. The spare check holds every other spare and tie net to the
+rules of release 1.2, and the next change starts from what is left.
+
+Masks. The change draws only on the metal and via layers below TopVia1.
+``make compare-masks`` compares the GDS of releases 1.2 and 1.3 layer by
+layer (``scripts/compare_masks.py``) and fails if any other layer differs. It
+finds Metal1 to Metal5 and Via1 to Via4 changed, nine masks, which
+``doc/integration.rst`` lists. ``make compare-masks-bad`` runs it on releases
+1.1 and 1.2, where the spare cells changed Activ, GatPoly, Cont, pSD and
+NWell, and must fail, which shows that the comparison sees the base layers.
+It stands beside the sign-off's frozen check of the base layers and the
+TopMetal1 and TopVia1 layers.
+
+The sign-off level ``cma_top_metal`` (``signoff/cma_top_metal.toml``) has the
+same limits as ``cma_top`` and the design description of the twice-patched
+RTL, whose synthesis is its reference for equivalence. Its frozen check starts
+from the routed DEF of release 1.2 and keeps the base layers, ports, pins, pin
+order, outline, clock tree and the TopMetal1 and TopVia1 layers.
+
+.. list-table:: Targets of release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Base layers, every cell (fill included) in the same place
+     - unchanged
+   * - Cells added, removed, moved or resized
+     - none
+   * - Ports, pins, pin order, outline, clock tree, TopMetal1 and TopVia1
+     - unchanged
+   * - Equivalence with the resynthesized twice-patched RTL
+     - proved
+   * - ``dropped`` after each kind of core reset and during a restart, a
+       strobe in every cycle that release 1.2 counts
+     - 0, and the same runs fail on release 1.2
+   * - ``dropped`` on an overrun at stage 1
+     - every strobe of the discarded block, as in release 1.2
+   * - ``revision`` in every status frame that a load captures
+     - 4'd1, and 0 in the replayed frame after a ring reset
+   * - Spare checks
+     - unused spares as in release 1.2, used spares and tie pins as the
+       spare list of release 1.3 names them
+   * - Masks changed
+     - metal and via layers below TopVia1 only
+   * - Every other target of release 1.2
+     - met, with SIGNOFF PASS at ``cma_top_metal`` and the three earlier
+       levels
