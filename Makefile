@@ -13,6 +13,7 @@ include metal.mk
 include metal-checks.mk
 include masks.mk
 include metal-bench.mk
+include rail-trace.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml
@@ -73,7 +74,7 @@ signoff-early-eco: $(ECO_SYN_NETLIST) $(METAL_SYN_NETLIST)
 # Everything CI checks on a clean checkout
 ci: test flow-ci check-ci-bad equivalence-place signoff-early signoff-early-eco check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad check-rail-pieces-bad \
-    check-power-sources check-power-sources-bad check-state check-state-bad check-drop-bad
+    check-power-sources check-power-sources-bad check-state check-state-bad check-drop-bad check-drop-faults
 	@echo "CI PASS"
 
 # Whole sign-off of the four levels, each followed by the project's own checks

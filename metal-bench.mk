@@ -63,3 +63,29 @@ check-drop-bad-%: $(METAL_SRC)/applied $(ECO_SRC)/applied
 	@grep -q "^ERROR.*$(DROP_FAILURE_$*)" $(DROP_BAD_DIR)/$*/simulation.log || \
 	  { echo "FAIL the $* run failed the release 1.2 RTL without reporting '$(DROP_FAILURE_$*)'"; exit 1; }
 	@echo "PASS the $* run failed the release 1.2 RTL, as expected"
+
+# The new runs, as the sign-off runs them, on copies of the release 1.3 RTL
+# with one planted fault each in the drop count or the revision field, each
+# of which they must catch. The sign-off's mutant draw put none there.
+DROP_FAULT_DIR = $(METAL_BENCH_DIR)/drop-faults
+DROP_FAULTS := count_restart count_unconfigured count_no_overrun revision_bit0 revision_bit1 revision_bit2 \
+               revision_bit3 revision_position revision_replayed
+DROP_FAULT_FILES := frame_ctrl.sv ring_ctrl.sv
+DROP_FAULT_RUNS := $(shell echo $(DROP_RUNS) | tr ' ' ,)
+.PHONY: check-drop-faults
+check-drop-faults: $(DROP_FAULTS:%=check-drop-fault-%)
+	@echo "PASS the new runs caught all $(words $(DROP_FAULTS)) drop count and revision faults, as expected"
+
+check-drop-fault-%: $(METAL_SRC)/applied
+	@rm -rf $(DROP_FAULT_DIR)/$*
+	@mkdir -p $(DROP_FAULT_DIR)/$*/rtl
+	@cp $(DROP_FAULT_FILES:%=$(METAL_SRC)/rtl/%) $(DROP_FAULT_DIR)/$*/rtl/
+	@python3 tests/cases/drop_fault.py $* $(METAL_SRC)/rtl $(DROP_FAULT_DIR)/$*/rtl > /dev/null
+	@$(call run_simulation,$(DROP_FAULT_DIR)/$*,cma_tb,$(filter-out $(DROP_FAULT_FILES:%=$(METAL_SRC)/rtl/%),$(METAL_RTL_SOURCES)) \
+	  $(DROP_FAULT_FILES:%=$(DROP_FAULT_DIR)/$*/rtl/%) $(METAL_BENCH_SOURCES),+test=$(DROP_FAULT_RUNS)) \
+	  > $(DROP_FAULT_DIR)/$*/run.log 2>&1 || true
+	@if grep -q "^BENCH PASS" $(DROP_FAULT_DIR)/$*/simulation.log; then \
+	  echo "FAIL the new runs passed the fault $*"; exit 1; \
+	fi
+	@grep -q "^BENCH FAIL" $(DROP_FAULT_DIR)/$*/simulation.log || { echo "FAIL the new runs with fault $* ended before their verdict"; exit 1; }
+	@echo "PASS the new runs caught $* ($$(grep -c '^ERROR' $(DROP_FAULT_DIR)/$*/simulation.log) errors, the first: $$(grep -m1 '^ERROR' $(DROP_FAULT_DIR)/$*/simulation.log | cut -c1-120))"

@@ -115,5 +115,5 @@ metal-picture: $(METAL_FLOW_DIR)/final.gds
 	@echo "wrote $(METAL_FLOW_DIR)/final-small.png"
 
 # Checks of release 1.3 that go with its sign-off
-METAL_RELEASE_CHECKS := metal-cones metal-cones-final check-spare-metal check-spare-metal-bad check-drop-bad \
+METAL_RELEASE_CHECKS := metal-cones metal-cones-final check-spare-metal check-spare-metal-bad check-drop-bad check-drop-faults \
                         compare-masks compare-masks-bad
