@@ -335,3 +335,40 @@ the macros.
      - 0
      - 924,083, 924,769, 948,828
      - ``release-1.2.rst``
+   * - metal-01, tries 1 to 4
+     - uncommitted drafts of the stage before 7cb60a6
+     - Metal-only stage: the select taken from the port buffer 990 um away;
+       stopped on a list search; a tie net with 9 pins; the multiplexer
+       pushed to group g06, 208.9 um away. Each discarded
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``metal-01.rst``
+   * - metal-01
+     - 7cb60a6 (stage), run at 1d4c0b2
+     - Metal-only stage on the routed release 1.2: 1 spare and 5 tie pins
+       used, 7 nets rerouted and 1 added, no cell changed, the same DEF on
+       two runs; sign-off at ``cma_top_metal`` with every check passed but
+       ``record``
+     - +0.292 in the stage, +0.648 at sign-off
+     - 0
+     - +0.039 in the stage, +0.058 at sign-off
+     - 0
+     - 0
+     - 948,828
+     - ``metal-01.rst``
+   * - record-1.3
+     - 1d4c0b2, recorded in RECORD_COMMIT
+     - Sign-off of ``cma_top_metal`` in the working build with
+       ``--record``, SIGNOFF PASS with 31 checks passed, and its figures
+       written to ``signoff.csv``
+     - +0.648 at sign-off
+     - 0
+     - +0.058 at sign-off
+     - 0
+     - 0
+     - 948,828
+     - ``metal-01.rst``

@@ -35,6 +35,24 @@ cma_top_eco,setup_slack_ns,0.647769
 cma_top_eco,synth_cells,45909
 cma_top_eco,timed_endpoints,36813
 cma_top_eco,wire_length_um,3.47269e+06
+cma_top_metal,bench_cycles_per_sample,72
+cma_top_metal,bench_latency_margin_cycles,3045
+cma_top_metal,bench_latency_margin_n64_cycles,741
+cma_top_metal,bench_power_from_ns,475440
+cma_top_metal,bench_power_to_ns,1.14563e+06
+cma_top_metal,cell_area_um2,948828
+cma_top_metal,core_area_um2,3.22336e+06
+cma_top_metal,die_area_um2,3.44411e+06
+cma_top_metal,excepted_endpoints,6564
+cma_top_metal,exceptions,10
+cma_top_metal,hold_slack_ns,0.058174
+cma_top_metal,max_delays_ns,57
+cma_top_metal,period_ns,7.272
+cma_top_metal,power_mw,68.2099
+cma_top_metal,setup_slack_ns,0.647566
+cma_top_metal,synth_cells,46138
+cma_top_metal,timed_endpoints,36813
+cma_top_metal,wire_length_um,3.48516e+06
 cma_top_spare,bench_cycles_per_sample,72
 cma_top_spare,bench_latency_margin_cycles,3045
 cma_top_spare,bench_latency_margin_n64_cycles,741
