@@ -361,7 +361,7 @@ the macros.
      - 948,828
      - ``metal-01.rst``
    * - record-1.3
-     - 1d4c0b2, recorded in RECORD_COMMIT
+     - 1d4c0b2, recorded in d14c252
      - Sign-off of ``cma_top_metal`` in the working build with
        ``--record``, SIGNOFF PASS with 31 checks passed, and its figures
        written to ``signoff.csv``
