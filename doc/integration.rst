@@ -11,15 +11,20 @@ and their behaviour are specified in ``doc/interface.rst``.
 Releases
 --------
 
-Three releases of the block are built from this repository, and ``make
-signoff`` signs off all three. Release 1.0 (sign-off level ``cma_top``) is
+Four releases of the block are built from this repository, and ``make
+signoff`` signs off all four. Release 1.0 (sign-off level ``cma_top``) is
 the design as frozen. Release 1.1 (level ``cma_top_eco``) is release 1.0 with
 one change, made as an ECO on its routed database: every output value lies in
 -2047 to +2047 in functional mode (``doc/interface.rst``, Outputs). Release
 1.2 (level ``cma_top_spare``) is release 1.1 with tied-off spare cell groups
 added as an ECO on its routed database, for later changes in the metal and
-via layers alone (``doc/plan.rst``, Spare cells). Use release 1.2 for a new
-chip. The table gives what changes for the chip between the three.
+via layers alone (``doc/plan.rst``, Spare cells). Release 1.3 (level
+``cma_top_metal``) is release 1.2 with one change made in those layers alone,
+from its spare cells: ``dropped`` counts only the strobes of blocks that an
+overrun discards at stage 1, and status bits 23:20 carry the read-only field
+``revision`` = 4'd1 (``doc/interface.rst``, Status frame; ``doc/plan.rst``,
+Metal-only change). Use release 1.3 for a new chip. The table gives what
+changes for the chip between the four.
 
 .. list-table::
    :header-rows: 1
@@ -28,22 +33,39 @@ chip. The table gives what changes for the chip between the three.
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Output values in functional mode
      - -2048 to +2047
      - -2047 to +2047
      - as release 1.1
+     - as release 1.1
+   * - ``dropped`` in the status frame counts
+     - every discarded strobe: before the post-reset transfer, during a
+       restart and in an overrun
+     - as release 1.0
+     - as release 1.0
+     - only the strobes of blocks that an overrun discards at stage 1
+   * - Status bits 23:20 (``revision``)
+     - 0
+     - 0
+     - 0
+     - 4'd1
    * - Committed views
      - ``views/``
      - ``views-eco/``
      - ``views-spare/``, with the spare list ``cma_top_spares.txt``
+     - ``views-metal/``, with the spare list marking the used spare and tie
+       pins
    * - Build outputs (GDS, DEF, netlist, SPEF)
      - ``make views``, into ``build/views/``
      - ``make eco-views``, into ``build/eco/views/``
      - ``make spare-views``, into ``build/spare/views/``
+     - ``make metal-views``, into ``build/metal/views/``
    * - Outline, pins, pin order, supply pins, grid
      - as placed
      - unchanged (the abstract differs in its header line only, and the pin
        list is the same file)
+     - unchanged, as in release 1.1
      - unchanged, as in release 1.1
    * - Cells
      - as routed
@@ -51,29 +73,87 @@ chip. The table gives what changes for the chip between the three.
        412 nets rerouted
      - 1,480 spare and tie cells added in 90 groups, none of release 1.1
        moved, removed or resized; 509 nets rerouted, none reconnected
+     - none added, removed, moved or resized; one spare multiplexer and five
+       spare tie pins used; 7 nets rerouted and 1 added
+   * - Masks made again
+     - all
+     - all
+     - all
+     - the nine below, metal and via layers only
    * - Scan chains
      - 8 on ``clk``, 1 on ``ring_clk``
      - unchanged (the same file)
      - unchanged (the same file); the 152 spare flip-flops are on no chain
+     - unchanged (the same file)
    * - Clock arrival in the plain SDC
      - 1.9239 to 2.1264 ns at the slow corner
      - 0.1 ps later
      - 0.2 ps later than release 1.1
+     - 0.1 ps later than release 1.2 at the early edge
    * - Worst output setup slack in the models (slow, fast)
      - +1.250 ns, +2.671 ns
      - +1.276 ns, +2.680 ns
      - +1.276 ns, +2.679 ns
+     - +1.277 ns, +2.679 ns
    * - Worst output hold slack in the models (slow, fast)
      - +0.367 ns, +0.098 ns
      - +0.369 ns, +0.100 ns
      - +0.369 ns, +0.100 ns
+     - +0.369 ns, +0.100 ns
 
-The input and ring port figures of the three models agree within 1.3 ps, and
-those of releases 1.1 and 1.2 within 0.2 ps.
-For a chip that used release 1.0 or 1.1, read the views of ``views-spare/``,
+The input and ring port figures of the first three models agree within 1.3
+ps, and those of releases 1.1 and 1.2 within 0.2 ps. The views of release
+1.3 are those that run release-1.3 rebuilt and the sign-off proved equal
+(``runs/release-1.3.rst``).
+For a chip that used release 1.0 or 1.1, read the views of ``views-metal/``,
 time the top again with the new models, and run LVS with the new netlist,
 which holds the spares. The floorplan, the supply connection and the scan
 patterns' chain order stay as they were.
+
+Release 1.3 on a chip that used release 1.2. Only the metal and via masks
+from Metal1 to Metal5 change. ``make compare-masks`` compares the GDS of the
+two releases layer by layer and finds these nine layers different, and every
+other layer of the block equal, TopMetal1, TopVia1 and every base layer
+among them:
+
+.. list-table:: Masks of the block that change from release 1.2 to 1.3 (runs metal-01 and release-1.3)
+   :header-rows: 1
+
+   * - Layer (GDS number)
+     - Differing shapes (XOR)
+   * - Metal1 (8/0)
+     - 13
+   * - Via1 (19/0)
+     - 10
+   * - Metal2 (10/0)
+     - 32
+   * - Via2 (29/0)
+     - 28
+   * - Metal3 (30/0)
+     - 18
+   * - Via3 (49/0)
+     - 8
+   * - Metal4 (50/0)
+     - 5
+   * - Via4 (66/0)
+     - 2
+   * - Metal5 (67/0)
+     - 1
+
+Re-make those nine masks of the chip, replace the block's GDS and netlist
+with those of release 1.3, and run the chip's DRC and LVS again. The block's
+abstract, pins and supply connection are those of release 1.2, and its timing
+models move by at most 1 ps at the outputs, so the top's timing needs only a
+check with the new models.
+
+Software and ``revision``. Read status bits 23:20 after any load that is not
+one of the first three ``ring_clk`` edges after ``ring_rst_n`` rises. A value
+of 1 means release 1.3: ``dropped`` then counts only overrun discards, so a
+non-zero count is an overload, and the start-up and reconfiguration
+exceptions of the alarm can go. A value of 0 means release 1.0 to 1.2, whose
+count also holds the strobes after each core reset and during each restart.
+The frame of a load in the first three edges after a ring reset reads all
+zeros, ``revision`` included, so read ``revision`` from a later frame.
 
 Spare cells. Each group of release 1.2 holds spare gates, two spare scan
 flip-flops and the tie cells that hold every spare input low, and each output
@@ -84,14 +164,18 @@ A change that uses a spare cuts its tie wire and routes the new connections in
 metal and vias. A spare flip-flop then takes its clock from the listed leaf
 net, which adds a sink to the block's clock tree, so the change states it and
 the block is timed again. The spares draw leakage alone (the sign-off's peak
-power rose by 0.01 mW).
+power rose by 0.01 mW). Release 1.3 uses one spare, the multiplexer
+``spare_g02_mux21``, and five tie pins of two tie nets.
+``views-metal/cma_top_spares.txt`` marks them, and the next change starts
+from what is left in that list.
 
 Views
 -----
 
 The text views of release 1.0 are committed under ``views/``, those of
-release 1.1 under ``views-eco/`` and those of release 1.2 under
-``views-spare/``, with the same file names. The paths below are those of
+release 1.1 under ``views-eco/``, those of release 1.2 under
+``views-spare/`` and those of release 1.3 under ``views-metal/``, with the
+same file names. The paths below are those of
 release 1.0. ``make views`` writes them
 again from the routed database into ``build/views/``, with the layout, the
 netlist and the parasitics, and ``make views-update`` copies the text views
@@ -261,7 +345,8 @@ each net add up to the net's current within 0.02%.
      - 71.050
 
 The taps of releases 1.0 and 1.1 differ from these by at most 0.01 mA (run
-release-1.1).
+release-1.1), and those of release 1.3 equal those of release 1.2 to 0.001
+mA (run release-1.3).
 
 Power
 -----
@@ -293,7 +378,8 @@ libraries and parasitics.
      - 61.52
 
 The spares of release 1.2 add leakage alone, and release 1.1 reads 0.01 to
-0.02 mW lower at each corner (run release-1.1).
+0.02 mW lower at each corner (run release-1.1). Release 1.3 gives the same
+three figures as release 1.2 to 0.01 mW (run release-1.3).
 
 The typical figure includes the SRAM access power that the specification
 derives from the macro's data sheet, 0.159 mW for each of the 12 macros and
@@ -353,6 +439,8 @@ Release 1.0 differs by at most 4 ps in any of these figures (run
 release-1.0), since the ECO's detailed route moved some clock wires beside the
 new cells. Release 1.2 differs by at most 1 ps (run release-1.2), and its 152
 spare flip-flops, whose clock pins are tied, are not among the pins measured.
+Release 1.3 also differs from the table by at most 1 ps, since its change
+touched no clock net (run release-1.3).
 
 The port registers are the 97 that ``in_*`` feeds and the 172 that drive
 ``cap*`` and ``res_*``. Their largest distance from the registers' mean is
@@ -369,9 +457,11 @@ the block. Bring the block up in this order:
 #. Write the configuration frame into the ring (64 bits, bit 0 first, on
    ``ring_in`` with ``ring_shift``) and pulse ``ring_load``. Each load starts
    one more transfer.
-#. Start the samples. Strobes are ignored and counted in ``dropped`` until the
-   core has captured its first transfer, and the first accepted sample starts
-   a block.
+#. Start the samples. Strobes are ignored until the core has captured its
+   first transfer, 5 to 37 cycles after ``rst_n`` rises by the reset order
+   (``doc/interface.rst``, Resets), and the first accepted sample starts a
+   block. Up to release 1.2 the ignored strobes are counted in ``dropped``;
+   from release 1.3 they are not.
 
 A ring reset alone leaves the core's settings and traffic as they are. A core
 reset alone loses the blocks in flight and takes the next transfer from the
@@ -395,7 +485,8 @@ inputs the two must agree within 10 ps. At the outputs the views may read
 lower by up to 100 ps (or higher by up to 10 ps), because the sign-off removes the pessimism of the clock path
 that a launching register shares with the reference register, which a model
 cannot remove. The comparisons of the releases are in ``runs/release-1.0.rst``,
-``runs/release-1.1.rst`` and ``runs/release-1.2.rst``.
+``runs/release-1.1.rst``, ``runs/release-1.2.rst`` and
+``runs/release-1.3.rst``.
 
 Test
 ----

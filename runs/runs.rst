@@ -7,10 +7,11 @@ release 1.1, ``range-01.rst``). Runs up to release-02 are
 of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
 itself (``signoff run ... --record``), from run record-1.1 for ``cma_top``
-and ``cma_top_eco`` and from run record-1.2 for ``cma_top_spare``, and
-``em-ir.txt`` and ``rail-model.txt`` by the checks of run release-1.2 at
-``cma_top_spare``. Where a row gives two or three figures, they are those of
-``cma_top``, ``cma_top_eco`` and ``cma_top_spare``. Setup figures are at the
+and ``cma_top_eco``, from run record-1.2 for ``cma_top_spare`` and from run
+record-1.3 for ``cma_top_metal``, and ``em-ir.txt`` and ``rail-model.txt`` by
+the checks of run release-1.3 at ``cma_top_metal``. Where a row gives two to
+four figures, they are those of ``cma_top``, ``cma_top_eco``,
+``cma_top_spare`` and ``cma_top_metal``. Setup figures are at the
 slow corner (1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before
 the clock tree the clocks are ideal. Area is the standard-cell area without
 the macros.
@@ -372,3 +373,26 @@ the macros.
      - 0
      - 948,828
      - ``metal-01.rst``
+   * - release-1.3
+     - f3e22a8
+     - The four levels to GDS and views from a clean checkout, whole
+       sign-off of each with ``--release``, SIGNOFF PASS at all four with
+       nothing pending, every project check passed
+     - +0.643, +0.648, +0.648, +0.648 at sign-off
+     - 0
+     - +0.059, +0.059, +0.058, +0.058 at sign-off
+     - 0
+     - 0
+     - 924,083, 924,769, 948,828, 948,828
+     - ``release-1.3.rst``
+   * - kit-libraries-1.3
+     - f3e22a8
+     - Timing checks of the metal-only layout of run release-1.3 with the
+       kit's current cell libraries, all passed
+     - +0.389 at sign-off
+     - 0
+     - +0.007 at sign-off
+     - 0
+     - 0
+     - 948,828
+     - ``release-1.3.rst``
