@@ -20,7 +20,7 @@ export FLOW_PINS := flow/cma_top.pins
 STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
           7_clock_tree 8_global_route 9_detail_route 10_eco
 
-.PHONY: synth synth-units floorplan place route gds check-clock-trunk check-clock-trunk-bad flow-ci check-floorplan check-floorplan-bad check-ci-bad \
+.PHONY: synth synth-units floorplan place route gds check-clock-trunk check-clock-trunk-bad check-clock-trunk-gate-bad flow-ci check-floorplan check-floorplan-bad check-ci-bad \
         equivalence-synth equivalence-place layout-picture route-picture FORCE
 
 synth: $(SYN_NETLIST)
@@ -99,17 +99,50 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/12_gds.py
 LAYOUT_DIR ?= $(FLOW_DIR)
 
 # Clock trunk rule on the routed database
+# TRUNK_RELEASE names the release whose entry in the open items may list
+# gate-input nets at the default rule, and is empty for any other layout.
+# TRUNK_DIR takes the logs and the broken copies.
+TRUNK_RELEASE ?= $(strip $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),1.0) $(if $(filter $(ECO_FLOW_DIR),$(LAYOUT_DIR)),1.1) \
+                         $(if $(filter $(SPARE_FLOW_DIR),$(LAYOUT_DIR)),1.2) $(if $(filter $(METAL_FLOW_DIR),$(LAYOUT_DIR)),1.3))
+TRUNK_PENDING ?= signoff/pending
+TRUNK_DIR ?= $(LAYOUT_DIR)
+CHECK_TRUNK = TRUNK_RELEASE=$(TRUNK_RELEASE) TRUNK_PENDING=$(TRUNK_PENDING) \
+              $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_clock_trunk.tcl
 check-clock-trunk: $(LAYOUT_DIR)/final.odb
-	@CHECK_DB=$(LAYOUT_DIR)/final.odb $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_clock_trunk.tcl \
-	  > $(LAYOUT_DIR)/check_clock_trunk.log 2>&1; status=$$?; grep -v "^\[\|^read\|^generated" $(LAYOUT_DIR)/check_clock_trunk.log; exit $$status
+	@mkdir -p $(TRUNK_DIR)
+	@CHECK_DB=$(LAYOUT_DIR)/final.odb $(CHECK_TRUNK) > $(TRUNK_DIR)/check_clock_trunk.log 2>&1; status=$$?; \
+	  grep -v "^\[\|^read\|^generated" $(TRUNK_DIR)/check_clock_trunk.log; exit $$status
 
 # The same check on a copy whose trunk lost its rule in two places
-check-clock-trunk-bad: $(FLOW_DIR)/final.odb
-	@$(call run_layout,tests/cases/break_clock_trunk.tcl,$(FLOW_DIR)/break_clock_trunk.log)
-	@if CHECK_DB=$(FLOW_DIR)/clock_trunk_bad.odb $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_clock_trunk.tcl \
-	    > $(FLOW_DIR)/check_clock_trunk_bad.log 2>&1; then \
-	  echo "the check passed a trunk without its rule"; exit 1; \
-	else grep -h "^FAIL" $(FLOW_DIR)/check_clock_trunk_bad.log; echo "the check failed the broken trunk, as expected"; fi
+check-clock-trunk-bad: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(TRUNK_DIR)
+	@TRUNK_SOURCE_DB=$< TRUNK_BAD_DB=$(TRUNK_DIR)/clock_trunk_bad.odb \
+	  $(call run_layout,tests/cases/break_clock_trunk.tcl,$(TRUNK_DIR)/break_clock_trunk.log)
+	@if CHECK_DB=$(TRUNK_DIR)/clock_trunk_bad.odb $(CHECK_TRUNK) > $(TRUNK_DIR)/check_clock_trunk_bad.log 2>&1; then \
+	  echo "the check passed a trunk without its rule"; exit 1; fi
+	@grep -h "^FAIL" $(TRUNK_DIR)/check_clock_trunk_bad.log
+	@for net in clk_trunk clk_band_stage1; do \
+	  grep -q "^FAIL $$net has no non-default rule" $(TRUNK_DIR)/check_clock_trunk_bad.log \
+	    || { echo "the check failed, but not on $$net"; exit 1; }; \
+	done
+	@echo "the check failed the broken trunk, as expected"
+
+# The same check on a copy where one net into a branching clock gate lost its rule
+# A listed entry of the release must not cover the new miss, so the check
+# must fail on that net whether or not the release has an entry.
+check-clock-trunk-gate-bad: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(TRUNK_DIR)
+	@TRUNK_SOURCE_DB=$< TRUNK_BAD_DB=$(TRUNK_DIR)/clock_trunk_gate_bad.odb \
+	  $(call run_layout,tests/cases/break_gate_trunk.tcl,$(TRUNK_DIR)/break_gate_trunk.log)
+	@grep -h "^took" $(TRUNK_DIR)/break_gate_trunk.log
+	@if CHECK_DB=$(TRUNK_DIR)/clock_trunk_gate_bad.odb $(CHECK_TRUNK) > $(TRUNK_DIR)/check_clock_trunk_gate_bad.log 2>&1; then \
+	  echo "the check passed a gate input without the trunk rule"; exit 1; fi
+	@grep -h "^FAIL\|^gate-input\|lists release" $(TRUNK_DIR)/check_clock_trunk_gate_bad.log
+	@net=$$(sed -n 's/^took the trunk rule off \([^ ]*\) .*/\1/p' $(TRUNK_DIR)/break_gate_trunk.log); \
+	  test -n "$$net" || { echo "the broken copy names no net"; exit 1; }; \
+	  grep -q "^FAIL gate input $$net into " $(TRUNK_DIR)/check_clock_trunk_gate_bad.log \
+	    || { echo "the check failed, but not on $$net"; exit 1; }
+	@echo "the check failed the gate input without its rule, as expected"
 
 # Placed timing at the slow corner
 $(FLOW_DIR)/6_detail_place.timing.rpt: $(FLOW_DIR)/6_detail_place.odb flow/report_timing.tcl

@@ -19,8 +19,10 @@ proc output_of {inst} {
 
 # Find the trunk nets of a clock, from its port through buffers, inverters and gates
 # A net is part of the trunk when it drives a buffer or an inverter of the
-# tree, so that it branches again; a net that reaches only register, gate or
-# macro clock pins is a leaf.
+# tree, so that it branches again, or the clock pin of a gate whose own output
+# is part of the trunk. A net that reaches only register, gate or macro clock
+# pins is a leaf. Each net into a branching gate is kept with its gates.
+set gate_inputs [dict create]
 proc trunk_nets {net} {
     set found {}
     set branching 0
@@ -29,14 +31,19 @@ proc trunk_nets {net} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        set gate [regexp {^sg13g2_(slgcp|lgcp)_} $master]
         if {[regexp {^sg13g2_(buf|inv)_} $master]} {
             set branching 1
-        } elseif {![regexp {^sg13g2_(slgcp|lgcp)_} $master]} {
+        } elseif {!$gate || [[$iterm getMTerm] getName] ne "CLK"} {
             continue
         }
         set output [output_of $inst]
-        if {$output ne "" && [$output getNet] ne "NULL"} {
-            lappend found {*}[trunk_nets [$output getNet]]
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        set below [trunk_nets [$output getNet]]
+        lappend found {*}$below
+        if {$gate && [$output getNet] in $below} {
+            set branching 1
+            dict lappend ::gate_inputs [$net getName] [$inst getName]
         }
     }
     if {$branching} { lappend found $net }
@@ -83,35 +90,48 @@ proc pin_boxes {net} {
     return $boxes
 }
 
+# Routed length of a net in microns
+proc routed_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0.0 }
+    return [microns [$wire getLength]]
+}
+
 # Check every trunk net of both clocks
+# Faults of a net into a branching gate are kept apart as misses, so that
+# the open item of a release can cover them.
 set checked 0
+set misses {}
 foreach clock {clk ring_clk} {
     set bterm [$block findBTerm $clock]
     if {$bterm eq "NULL"} { fail "port $clock is missing"; continue }
     set nets [lsort -unique [trunk_nets [$bterm getNet]]]
-    puts "$clock: [llength $nets] trunk nets"
+    set into_gates [llength [lmap net $nets { expr {[dict exists $gate_inputs [$net getName]] ? $net : [continue]} }]]
+    puts "$clock: [llength $nets] trunk nets, $into_gates of them into clock gates"
     if {[llength $nets] < 2} { fail "$clock has no clock tree above its leaves" }
     foreach net $nets {
         incr checked
         set name [$net getName]
+        set gate_input [dict exists $gate_inputs $name]
+        set faults {}
 
         # Rule of double width and double spacing
         set rule [$net getNonDefaultRule]
         if {$rule eq "NULL"} {
-            fail "$name has no non-default rule"
+            lappend faults "$name has no non-default rule"
         } else {
             foreach layer $trunk_layers {
                 set layer_rule [$rule getLayerRule $layer]
                 if {$layer_rule eq "NULL"} {
-                    fail "$name: rule [$rule getName] sets nothing on [$layer getName]"
+                    lappend faults "$name: rule [$rule getName] sets nothing on [$layer getName]"
                     continue
                 }
                 if {[$layer_rule getWidth] < 2 * [$layer getWidth]} {
-                    fail [format "%s: rule %s is %.3f um wide on %s, under twice %.3f" $name [$rule getName] \
+                    lappend faults [format "%s: rule %s is %.3f um wide on %s, under twice %.3f" $name [$rule getName] \
                         [microns [$layer_rule getWidth]] [$layer getName] [microns [$layer getWidth]]]
                 }
                 if {[$layer_rule getSpacing] < 2 * [$layer getSpacing]} {
-                    fail [format "%s: rule %s spaces %.3f um on %s, under twice %.3f" $name [$rule getName] \
+                    lappend faults [format "%s: rule %s spaces %.3f um on %s, under twice %.3f" $name [$rule getName] \
                         [microns [$layer_rule getSpacing]] [$layer getName] [microns [$layer getSpacing]]]
                 }
             }
@@ -123,7 +143,7 @@ foreach clock {clk ring_clk} {
         # Metal2 to the nearest Metal3 track that keeps the double spacing ran
         # up to 4.8 um.
         set shapes [wire_shapes $net]
-        if {![llength $shapes]} { fail "$name is not routed"; continue }
+        if {![llength $shapes]} { lappend faults "$name is not routed" }
         set pins [pin_boxes $net]
         set narrow 0
         set low 0
@@ -139,14 +159,71 @@ foreach clock {clk ring_clk} {
                 incr low
             } elseif {min($xmax - $xmin, $ymax - $ymin) < 2 * [[$tech findLayer $layer_name] getWidth]} {
                 incr narrow
+                if {$gate_input && $rule eq "NULL"} continue
                 puts [format "  narrow %s %s (%.2f %.2f) (%.2f %.2f)" $name $layer_name \
                     [microns $xmin] [microns $ymin] [microns $xmax] [microns $ymax]]
             }
         }
-        if {$narrow} { fail "$name has $narrow wire shapes under double width on Metal3 to Metal5" }
-        if {$low} { fail "$name has $low wire shapes on Metal1 or Metal2 away from its pins" }
+        if {$narrow} { lappend faults "$name has $narrow wire shapes under double width on Metal3 to Metal5" }
+        if {$low} { lappend faults "$name has $low wire shapes on Metal1 or Metal2 away from its pins" }
+
+        # Keep a gate input's faults as one miss
+        if {!$gate_input} {
+            foreach fault $faults { fail $fault }
+        } elseif {[llength $faults]} {
+            set length [routed_length $net]
+            set gates [join [dict get $gate_inputs $name] ", "]
+            set first [string map [list "$name has " "" "$name: " "" "$name is " ""] [lindex $faults 0]]
+            lappend misses [list $name $gates $length $first]
+            puts [format "  gate input %s into %s, %.1f um routed: %s" $name $gates $length $first]
+        }
     }
 }
 puts "trunk nets checked: $checked"
+set missed_length 0.0
+foreach miss $misses { set missed_length [expr {$missed_length + [lindex $miss 2]}] }
+puts [format "gate-input nets off the trunk rule: %d nets, %.1f um" [llength $misses] $missed_length]
+
+# Open item of the release
+# Releases 1.0 to 1.3 were routed while nets into clock gates still counted
+# as leaves. Their misses stand in the open items under the key below, with
+# each release's count and length, and pass here only when both agree with
+# the row. A release that the row names must still have its misses.
+set key clock_trunk_gate_inputs
+set release [expr {[info exists ::env(TRUNK_RELEASE)] ? $::env(TRUNK_RELEASE) : ""}]
+set pending [expr {[info exists ::env(TRUNK_PENDING)] ? $::env(TRUNK_PENDING) : "signoff/pending"}]
+set listed ""
+if {$release ne "" && [file exists $pending]} {
+    set input [open $pending]
+    foreach line [split [read $input] \n] {
+        if {[lindex [split [string trim $line]] 0] ne $key} continue
+        set pattern "release [string map {. \\.} $release] has (\[0-9,\]+) nets? of (\[0-9,.\]+) um"
+        if {[regexp $pattern $line -> count length]} {
+            set listed [list [string map {, ""} $count] [string map {, ""} $length]]
+        }
+    }
+    close $input
+}
+set covered 0
+if {$listed ne ""} {
+    lassign $listed listed_count listed_length
+    puts [format "%s lists release %s: %d nets, %.1f um" $key $release $listed_count $listed_length]
+    if {![llength $misses]} {
+        fail "$key lists release $release, but no gate input is off the trunk rule, so its entry must be removed"
+    } elseif {[llength $misses] != $listed_count || abs($missed_length - $listed_length) > 0.1} {
+        fail [format "%s lists %d nets and %.1f um for release %s, the layout has %d nets and %.1f um" \
+            $key $listed_count $listed_length $release [llength $misses] $missed_length]
+    } else {
+        set covered 1
+        puts [format "LISTED %d gate-input nets off the trunk rule, %.1f um, open item %s of release %s" \
+            [llength $misses] $missed_length $key $release]
+    }
+}
+if {!$covered} {
+    foreach miss $misses {
+        lassign $miss name gates length first
+        fail [format "gate input %s into %s, %.1f um routed: %s" $name $gates $length $first]
+    }
+}
 
 report_verdict "clock trunk"

@@ -1,6 +1,6 @@
-# Clock trunk with two faults, from the final database
+# Clock trunk with two faults, from a routed database
 
-read_db $::env(FLOW_DIR)/final.odb
+read_db $::env(TRUNK_SOURCE_DB)
 set block [ord::get_db_block]
 
 # Take the rule off the net from the root buffer
@@ -13,5 +13,5 @@ set band [$block findNet clk_band_stage1]
 $band setNonDefaultRule NULL
 puts "took the trunk rule off [$band getName]"
 
-write_db $::env(FLOW_DIR)/clock_trunk_bad.odb
-puts "wrote $::env(FLOW_DIR)/clock_trunk_bad.odb"
+write_db $::env(TRUNK_BAD_DB)
+puts "wrote $::env(TRUNK_BAD_DB)"
