@@ -58,6 +58,19 @@ define run_equivalence
 	  status=$$?; grep -h "Verdict" run.log; exit $$status
 endef
 
+# Settings of the proof of a gated netlist against its ungated reference
+# Each clock gate must stand for the enable that it replaces. The proof
+# starts from both resets, because from an arbitrary power-up the gates'
+# latches leave it undecided. The gates of registers with a reset are also
+# open in reset, so an edge at which a reset ends is taken as a reset edge.
+# The reset synchronizers release both resets one clock-to-output after an
+# edge, and the tester releases them between edges in test mode.
+GATED_EQUIVALENCE_SETTINGS := constants: {scan_en: 0}" "clock_gates: as_enables" "reset: {rst_n: 0, ring_rst_n: 0}" "reset_cycles: 4" "race: hold
+
+# A proof that found a difference, and the cells it suspects: $(call ...,folder)
+equivalence_difference = grep -qE '"exit_code": *1,' $(1)/report.json
+equivalence_suspects = grep -h "diagnosis: suspect" $(1)/run.log | head -3 | sed 's/.*diagnosis: //'
+
 # The four tools of the flow must be installed
 .PHONY: tools-check
 tools-check:
