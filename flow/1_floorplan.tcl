@@ -42,6 +42,14 @@ set margin_x 10.08
 set margin_y 11.34
 set margin_north 75.6
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# Keep an earlier release's outline
+# A new implementation in the same footprint gives the core area of that
+# release in FLOW_CORE_AREA, and the same rounding then yields its outline.
+if {[info exists ::env(FLOW_CORE_AREA)]} {
+    set core_area $::env(FLOW_CORE_AREA)
+    puts [format "core area %.0f um2 kept from an earlier release" $core_area]
+}
 set linear [expr {$aspect * ($margin_y + $margin_north) + 2 * $margin_x}]
 set constant [expr {2 * $margin_x * ($margin_y + $margin_north) - $core_area}]
 set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
