@@ -20,7 +20,7 @@ export FLOW_PINS := flow/cma_top.pins
 STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
           7_clock_tree 8_global_route 9_detail_route 10_eco
 
-.PHONY: synth synth-units floorplan place route gds check-clock-trunk check-clock-trunk-bad check-clock-trunk-gate-bad flow-ci check-floorplan check-floorplan-bad check-ci-bad \
+.PHONY: synth synth-units floorplan place route gds check-clock-trunk check-clock-trunk-bad check-clock-trunk-gate-bad check-clock-trunk-narrow-bad flow-ci check-floorplan check-floorplan-bad check-ci-bad \
         equivalence-synth equivalence-place layout-picture route-picture FORCE
 
 synth: $(SYN_NETLIST)
@@ -103,7 +103,8 @@ LAYOUT_DIR ?= $(FLOW_DIR)
 # gate-input nets at the default rule, and is empty for any other layout.
 # TRUNK_DIR takes the logs and the broken copies.
 TRUNK_RELEASE ?= $(strip $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),1.0) $(if $(filter $(ECO_FLOW_DIR),$(LAYOUT_DIR)),1.1) \
-                         $(if $(filter $(SPARE_FLOW_DIR),$(LAYOUT_DIR)),1.2) $(if $(filter $(METAL_FLOW_DIR),$(LAYOUT_DIR)),1.3))
+                         $(if $(filter $(SPARE_FLOW_DIR),$(LAYOUT_DIR)),1.2) $(if $(filter $(METAL_FLOW_DIR),$(LAYOUT_DIR)),1.3) \
+                         $(if $(filter $(LP_FINAL_DIR),$(LAYOUT_DIR)),2.0))
 TRUNK_PENDING ?= signoff/pending
 TRUNK_DIR ?= $(LAYOUT_DIR)
 CHECK_TRUNK = TRUNK_RELEASE=$(TRUNK_RELEASE) TRUNK_PENDING=$(TRUNK_PENDING) \
@@ -143,6 +144,18 @@ check-clock-trunk-gate-bad: $(LAYOUT_DIR)/final.odb
 	  grep -q "^FAIL gate input $$net into " $(TRUNK_DIR)/check_clock_trunk_gate_bad.log \
 	    || { echo "the check failed, but not on $$net"; exit 1; }
 	@echo "the check failed the gate input without its rule, as expected"
+
+# The same check with the release's narrow pieces listed one short, which
+# must fail on the count
+check-clock-trunk-narrow-bad: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(TRUNK_DIR)
+	@perl -pe 's/^(clock_trunk_narrow .* has \d+ nets? with )(\d+)/$$1 . ($$2 - 1)/e' $(TRUNK_PENDING) > $(TRUNK_DIR)/pending_narrow_bad
+	@if CHECK_DB=$< TRUNK_RELEASE=$(TRUNK_RELEASE) TRUNK_PENDING=$(TRUNK_DIR)/pending_narrow_bad \
+	    $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_clock_trunk.tcl > $(TRUNK_DIR)/check_clock_trunk_narrow_bad.log 2>&1; then \
+	  echo "the check passed narrow pieces that the open item counts one short"; exit 1; fi
+	@grep -h "^FAIL clock_trunk_narrow lists" $(TRUNK_DIR)/check_clock_trunk_narrow_bad.log \
+	  || { echo "the check failed, but not on the count of narrow pieces"; exit 1; }
+	@echo "the check failed the open item counted one short, as expected"
 
 # Placed timing at the slow corner
 $(FLOW_DIR)/6_detail_place.timing.rpt: $(FLOW_DIR)/6_detail_place.odb flow/report_timing.tcl
