@@ -14,12 +14,17 @@ include metal-checks.mk
 include masks.mk
 include metal-bench.mk
 include rail-trace.mk
+include lp-rtl.mk
+include lp.mk
+include lp-spare.mk
+include recover.mk
+include power.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test ci signoff signoff-early signoff-early-eco signoff-kit-libraries views views-update
+.PHONY: test ci signoff signoff-early signoff-early-eco signoff-early-lp signoff-kit-libraries views views-update
 
 # Lock, design description, testbench, mutants and coverage, as CI runs them
 # The ECO level runs its lock, design description and testbench on the
@@ -27,7 +32,7 @@ SIGNOFF_CORES ?= 8
 # design description, and the metal level its lock, design description and
 # testbench on the twice-patched copy. They run alongside the first level's
 # run, with their logs printed after it, and their mutants run in make signoff.
-test: eco-sources metal-sources
+test: eco-sources metal-sources lp-sources
 	@mkdir -p build/signoff
 	@$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 3 --out build/signoff/test-eco \
 	  > build/signoff/test-eco.log 2>&1 & eco=$$!; \
@@ -35,18 +40,23 @@ test: eco-sources metal-sources
 	  > build/signoff/test-spare.log 2>&1 & spare=$$!; \
 	$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench -j 3 --out build/signoff/test-metal \
 	  > build/signoff/test-metal.log 2>&1 & metal=$$!; \
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench -j 3 --out build/signoff/test-lp \
+	  > build/signoff/test-lp.log 2>&1 & lp=$$!; \
 	status=0; \
 	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/test || status=1; \
 	wait $$eco || status=1; \
 	wait $$spare || status=1; \
 	wait $$metal || status=1; \
+	wait $$lp || status=1; \
 	echo "$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench"; \
 	cat build/signoff/test-eco.log; \
 	echo "$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design"; \
 	cat build/signoff/test-spare.log; \
 	echo "$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench"; \
 	cat build/signoff/test-metal.log; \
+	echo "$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench"; \
+	cat build/signoff/test-lp.log; \
 	exit $$status
 
 # Constraints of the placed design before routing
@@ -71,23 +81,32 @@ signoff-early-eco: $(ECO_SYN_NETLIST) $(METAL_SYN_NETLIST)
 	cat build/signoff/early-metal.log; \
 	exit $$status
 
+# Constraints of release 2.0 on its own placement
+signoff-early-lp: $(LP_FLOW_DIR)/6_detail_place.odb
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_FLOW_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/early-lp
+
 # Everything CI checks on a clean checkout
-ci: test flow-ci check-ci-bad equivalence-place signoff-early signoff-early-eco check-floorplan check-floorplan-bad \
+ci: test flow-ci signoff-early-lp check-kit-timing check-kit-timing-bad check-ci-bad equivalence-place signoff-early signoff-early-eco check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad check-rail-pieces-bad \
     check-power-sources check-power-sources-bad check-state check-state-bad check-drop-bad check-drop-faults
 	@echo "CI PASS"
 
-# Whole sign-off of the four levels, each followed by the project's own checks
+# Whole sign-off of the five levels, each followed by the project's own checks
 # Release 1.0 (cma_top) is signed off first, then its ECO (cma_top_eco,
-# release 1.1), the spare cells on that (cma_top_spare, release 1.2), and the
-# metal-only change on those (cma_top_metal, release 1.3).
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs. The project's
-# checks run even when a sign-off fails, and any failure fails the goal.
+# release 1.1), the spare cells on that (cma_top_spare, release 1.2), the
+# metal-only change on those (cma_top_metal, release 1.3), and the new
+# implementation of release 2.0 (cma_top_lp), whose kit-library timing runs
+# with its goals. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the
+# runs. The project's checks run even when a sign-off fails, and any failure
+# fails the goal.
 SIGNOFF_FLAGS ?=
 RELEASE_CHECKS := check-em check-rail-pieces check-rail-model check-rail-model-bad check-clock-trunk check-scan check-reset-x \
                   check-floorplan check-views check-views-bad figures figures-bad check-state check-state-bad \
                   sram-power sram-power-bad
-signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spare-views metal-synth metal-gds metal-views
+LP_RELEASE_CHECKS := equivalence-lp equivalence-lp-rtl equivalence-lp-rtl-bad check-kit-timing check-kit-timing-bad \
+                     power-breakdown power-breakdown-lp power-breakdown-bad
+signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spare-views metal-synth metal-gds metal-views \
+         lp-synth lp-gds lp-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(RELEASE_CHECKS) EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
@@ -97,14 +116,18 @@ signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spa
 	$(MAKE) -k spare-checks equivalence-spare $(SPARE_BAD_CHECKS) || status=1; \
 	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k metal-checks equivalence-metal $(METAL_RELEASE_CHECKS) || status=1; \
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(LP_KIT_CONFIG) --only timing,goals -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-lp || status=1; \
+	$(MAKE) -k lp-checks $(LP_RELEASE_CHECKS) || status=1; \
 	exit $$status
 
-# Timing of the four routed levels with the kit's current cell libraries
+# Timing of the five routed levels with the kit's current cell libraries
 signoff-kit-libraries:
 	$(SIGNOFF) run signoff/cma_top.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries
 	$(SIGNOFF) run signoff/cma_top_eco.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-eco
 	$(SIGNOFF) run signoff/cma_top_spare.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-spare
 	$(SIGNOFF) run signoff/cma_top_metal.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-metal
+	$(SIGNOFF) run $(LP_KIT_CONFIG) --only timing,goals -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-lp
 
 # Hand-off views of the routed block
 # Each corner's views are written in a session of its own. The text views

@@ -35,6 +35,24 @@ cma_top_eco,setup_slack_ns,0.647769
 cma_top_eco,synth_cells,45909
 cma_top_eco,timed_endpoints,36813
 cma_top_eco,wire_length_um,3.47269e+06
+cma_top_lp,bench_cycles_per_sample,72
+cma_top_lp,bench_latency_margin_cycles,3045
+cma_top_lp,bench_latency_margin_n64_cycles,741
+cma_top_lp,bench_power_from_ns,475440
+cma_top_lp,bench_power_to_ns,1.14563e+06
+cma_top_lp,cell_area_um2,872458
+cma_top_lp,core_area_um2,3.22336e+06
+cma_top_lp,die_area_um2,3.44411e+06
+cma_top_lp,excepted_endpoints,6636
+cma_top_lp,exceptions,10
+cma_top_lp,hold_slack_ns,0.042736
+cma_top_lp,max_delays_ns,57
+cma_top_lp,period_ns,7.272
+cma_top_lp,power_mw,44.1762
+cma_top_lp,setup_slack_ns,0.446375
+cma_top_lp,synth_cells,40036
+cma_top_lp,timed_endpoints,37009
+cma_top_lp,wire_length_um,3.20314e+06
 cma_top_metal,bench_cycles_per_sample,72
 cma_top_metal,bench_latency_margin_cycles,3045
 cma_top_metal,bench_latency_margin_n64_cycles,741

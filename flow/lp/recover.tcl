@@ -364,8 +364,13 @@ dict for {name reason} $protected {
     }
 }
 
-# Repair hold again, then route and extract
+# Keep loads and slews a tenth under their limits
+# The sign-off's own extraction read a net that the flow's left under its
+# limit at 303.9 fF, over the 300 fF of its driver, so every net keeps a margin.
 set cells_before_hold [llength [$block getInsts]]
+repair_design -cap_margin 10 -slew_margin 10
+
+# Repair hold again, then route and extract
 repair_timing -hold -hold_margin $hold_guard {*}$hold_repair_options
 set hold_added [expr {[llength [$block getInsts]] - $cells_before_hold}]
 route_changes $original_masters
