@@ -90,6 +90,9 @@ while {[gets $file line] >= 0} {
     if {![string is double -strict $slack]} { error "cannot read the slack of '$line'" }
     foreach {group direction patterns} $groups {
         set port [expr {$direction eq "input" ? $startpoint : $endpoint}]
+        # A register whose name starts like a port, such as in_sample_q, is
+        # no port: ports have no pin after a slash
+        if {[string first / $port] >= 0} continue
         set wanted [expr {$direction eq "input" ? ($side eq "max" ? "setup" : "hold") : ($side eq "max" ? "output setup" : "output hold")}]
         if {$check ne $wanted} continue
         foreach pattern $patterns {
