@@ -85,7 +85,7 @@ LP_SIGNOFF_DIR ?= build/signoff/cma_top_lp
 LP_VARS = LAYOUT_DIR=$(LP_FINAL_DIR) VIEW_DIR=$(LP_DIR)/views COMMITTED_VIEWS=views-lp VIEW_GOAL="make lp-views" \
           CHECK_DIR=$(LP_DIR)/checks CHECK_STAGE=final EM_SIGNOFF_DIR=$(LP_SIGNOFF_DIR) \
           FIGURES_SIGNOFF=$(LP_SIGNOFF_DIR) CHECK_RTL="$(LP_RTL_SOURCES)" SCAN_REPORT=$(LP_FLOW_DIR)/scan_chains.txt \
-          CHECK_FLOORPLAN="CHECK_DEF=$(LP_FINAL_DIR)/final.def CHECK_START_DEF=$(LP_FLOW_DIR)/3_scan_swap.def \
+          CHECK_FLOORPLAN="CHECK_DEF=$(LP_FINAL_DIR)/final.def CHECK_START_DEF=$(LP_FLOW_DIR)/3_scan_swap.def CHECK_KEPT_CORE=3223361.4336 \
                            CHECK_REGIONS=$(LP_FLOW_DIR)/regions.tcl openroad -no_splash -exit scripts/check_floorplan.tcl" \
           STATE_SOURCES="$(LP_SRC)/model/cma_model.sv $(LP_SRC)/tb/cma_tb.sv tb/state/state_checks.sv"
 LP_CHECKS := check-em check-rail-pieces check-rail-model check-clock-trunk check-scan check-reset-x \

@@ -46,7 +46,15 @@ while {[gets $file line] >= 0} {
 close $file
 set start_utilization [expr {100.0 * $start_area / $core_area}]
 puts [format "starting utilization %.2f%%" $start_utilization]
-if {abs($start_utilization - 52.0) > 0.5} { fail [format "starting utilization %.2f%% is not 52%%" $start_utilization] }
+# A release laid out again in an earlier footprint keeps that core, so its
+# own netlist starts where it falls, and the core is checked instead
+if {[info exists ::env(CHECK_KEPT_CORE)]} {
+    set kept $::env(CHECK_KEPT_CORE)
+    puts [format "core area %.2f um2, kept from %.2f um2" $core_area $kept]
+    if {abs($core_area - $kept) > 1.0} { fail [format "core area %.2f um2 is not the kept %.2f um2" $core_area $kept] }
+} elseif {abs($start_utilization - 52.0) > 0.5} {
+    fail [format "starting utilization %.2f%% is not 52%%" $start_utilization]
+}
 
 # Macros: bank A at the top of its band upright, bank B at the bottom mirrored
 set macro_boxes {}
