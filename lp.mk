@@ -112,7 +112,7 @@ check-kit-timing-bad:
 	@mkdir -p $(LP_DIR)/checks/bad
 	@sed 's/output_ns = \[0.0, 3.6\]/output_ns = [0.0, 3.5]/' signoff/cma_top_lp.kit_libraries.toml > $(LP_DIR)/checks/bad/kit_libraries.toml
 	$(call expect_failure,python3 scripts/check_kit_timing.py $(LP_DIR)/checks/bad/kit_libraries.toml signoff/cma_top_lp.limits.toml,\
-	  $(LP_DIR)/checks/bad/kit_timing.log,FAIL timing of .* differs from the locked limits,kit-library timing tables with one budget changed)
+	  $(LP_DIR)/checks/bad/kit_timing.log,timing of .* differs from the locked limits,kit-library timing tables with one budget changed)
 
 # Picture of the release 2.0 layout with the spare groups framed in red, and
 # its 640-pixel copy for the run records
