@@ -474,3 +474,109 @@ touches had 26.7 ns of setup slack in release 1.2 (run metal-01).
        spare list of release 1.3 and holds every other spare as before.
      - ``make check-spare-metal``, and ``make check-spare-metal-bad`` with a
        used spare that the list does not name
+
+Review of change 4
+------------------
+
+Release 2.0 implements the function of release 1.3 anew, in the footprint of
+release 1.3, to draw at most 61.0 mW in the workload. The change was read
+against the requirements, the plan, the run records of releases 1.0 to 1.3,
+the clock tree stage, the ECO stage, the sign-off configurations and the
+kit's Liberty. The recovery's effect on hold and setup was worked through, as
+were the guard band's enforcement, the function rule, the chip's view of the
+new base, the leaf sizing against later changes and the trunk rule at clock
+gates. 61.0 mW is 10.57% below 68.21 mW, the power window of 475,440 to
+1,145,630 ns is 92,160 cycles (5 blocks of 256 samples at 72 cycles), and
+about 7,200 sinks under a fanout limit of 8 need five levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 37
+     - Hold after recovery (finding 27). Removing every buffer that no slew,
+       load or fanout rule needs also removes the hold buffers of release 1.0
+       and those on the SRAM inputs (``A_DIN`` misses by about 0.07 ns
+       without them, row 16), with fast hold at +0.058 ns at the sign-off and
+       +0.007 ns with the kit's current libraries. Downsizing the logic that
+       a register drives speeds its scan-data path, and removing setup
+       buffers had no slack condition.
+     - High
+     - The recovery (``flow/lp/recover.tcl``) is a scripted, timing-driven
+       stage. It keeps every hold buffer, found by its origin in the hold
+       repair, keeps a change only if setup stays at or above +0.10 ns with
+       the kit's current libraries and hold above the repair margin at both
+       corners, and repairs hold again at its end.
+     - Hold at both corners in the release 2.0 sign-off, and the kit-library
+       run of ``cma_top_lp``
+   * - 38
+     - Guard band (finding 28). A goal on ``setup_slack_ns`` at
+       ``cma_top_lp`` reads the sign-off's older libraries, 0.259 ns kinder
+       than the kit's current ones in release 1.3, so +0.12 ns there passes
+       where the current libraries give about -0.14 ns. The kit-library run
+       was ``--only timing``, which leaves goals out, and ran by hand.
+     - High
+     - ``signoff/cma_top_lp.kit_libraries.toml`` carries goals of +0.10 ns
+       setup and 0 hold and no goal that a timing run cannot measure, so it
+       restates the level's clocks and port budgets instead of including the
+       locked limits. ``make signoff`` runs it with ``--only timing,goals``.
+     - ``make signoff`` (kit-library run with goals), ``make
+       check-kit-timing`` and ``make check-kit-timing-bad``
+   * - 39
+     - Trunk rule at clock gates (finding 29). A gate that drives a buffered
+       subtree lies above the last branching level, so the net into its clock
+       pin must be a trunk net, but the rule assignment and the trunk check
+       followed buffers and inverters only. Releases 1.0 to 1.3 each have 15
+       such nets at the default rule, 537.3 um of wire.
+     - Medium
+     - A clock gate whose output branches is a branching node in the release
+       2.0 clock tree stage and in ``scripts/check_clock_trunk.tcl``. The
+       nets of releases 1.0 to 1.3 stay as routed and are listed as their
+       open item.
+     - ``make check-clock-trunk`` at every level, ``make
+       check-clock-trunk-gate-bad`` (a gate input at the default rule)
+   * - 40
+     - Leaf sizing (finding 30). Leaves built to just meet the clock slew
+       limit of 150 ps at typical fail it when a later change clocks a spare
+       flip-flop (2.9 fF and 100 to 486 um of wire) on them, and a
+       metal-only change cannot resize a buffer. More gating leaves fewer
+       free-running leaves.
+     - Medium
+     - The clock tree stage hangs a register at each spare group's centre on
+       the group's nearest free-running leaf with a load to spare and sizes
+       that leaf's buffer until its slew at the slow corner is 0.2 ns or
+       less. The spare list names the leaf and its distance for each group.
+     - Spare list of release 2.0 (``views-lp/cma_top_spares.txt``) and the
+       clock tree stage's log
+   * - 41
+     - Drop-in (finding 31). The scan chains are stitched anew, so the chip's
+       scan patterns no longer fit, the netlist, scan view, SPEF and DEF
+       change, and a 0.3 ns change of insertion delay moves the 3.3 ns and
+       3.6 ns port budgets in chip terms unless the chip balances its clock
+       again.
+     - Medium
+     - Only the footprint (ports, pins, pin order, outline and TopMetal1) is
+       kept. The integration notes list every changed view and the new
+       insertion delay against that of release 1.3.
+     - Integration notes, Releases; frozen check at ``cma_top_lp``
+   * - 42
+     - Operand isolation (finding 32). The multiplier operand and product
+       registers load in every cycle, so holding them in unused cycles
+       changes their next state and fails the register-by-register
+       equivalence that the function rule requires.
+     - Low
+     - Operand isolation is left out of this change.
+     - None needed
+   * - 43
+     - Wording (finding 33). IR drop and the worst Metal1 rail were listed as
+       reported figures without targets, although the requirements set both.
+     - Low
+     - IR drop and current density stay targets at ``cma_top_lp``. Only
+       their comparison with release 1.3 is reported.
+     - ``make check-em``, ``make check-rail-pieces`` and the sign-off's
+       ``ir`` check at ``cma_top_lp``
