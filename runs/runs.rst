@@ -8,10 +8,11 @@ of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
 itself (``signoff run ... --record``), from run record-1.1 for ``cma_top``
 and ``cma_top_eco``, from run record-1.2 for ``cma_top_spare`` and from run
-record-1.3 for ``cma_top_metal``, and ``em-ir.txt`` and ``rail-model.txt`` by
-the checks of run release-1.3 at ``cma_top_metal``. Where a row gives two to
-four figures, they are those of ``cma_top``, ``cma_top_eco``,
-``cma_top_spare`` and ``cma_top_metal``. Setup figures are at the
+record-1.3 for ``cma_top_metal`` and from run lp-04 for ``cma_top_lp``, and
+``em-ir.txt`` and ``rail-model.txt`` by the checks of run release-1.3 at
+``cma_top_metal``. Where a row gives two to five figures, they are those of
+``cma_top``, ``cma_top_eco``, ``cma_top_spare``, ``cma_top_metal`` and
+``cma_top_lp``. Setup figures are at the
 slow corner (1.08 V, 125 C) with 5% derates and 220 ps of uncertainty; before
 the clock tree the clocks are ideal. Area is the standard-cell area without
 the macros.
@@ -396,3 +397,73 @@ the macros.
      - 0
      - 948,828
      - ``release-1.3.rst``
+   * - power-01
+     - uncommitted, on 129c9bc (scripts as committed in ec853cb)
+     - Power breakdown of run release-1.3's ``cma_top_metal`` by group, unit,
+       clock rule, buffer size, clock gate and enable register; the groups
+       add up to its 68.21 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 948,828
+     - ``power-01.rst``
+   * - tree-01
+     - uncommitted, on 129c9bc
+     - Clock tree of release 2.0 on the twice-patched RTL, to GDS;
+       ``--only power`` and ``--only timing``, all passed; 62.30 mW
+     - +0.795 at sign-off
+     - 0
+     - +0.040 at sign-off
+     - 0
+     - 0
+     - 
+     - ``lp-01.rst``
+   * - lp-01
+     - uncommitted, on 129c9bc
+     - Gated RTL with the new tree, to GDS without the recovery;
+       ``--only power,timing``: 45.02 mW, electrical failed (a tap with 9
+       loads); outline too small
+     - +0.651 at sign-off
+     - 0
+     - +0.011 at sign-off
+     - 0
+     - 0
+     - 
+     - ``lp-01.rst``
+   * - lp-02
+     - uncommitted, on f678f5f
+     - With the split of clock nets over the limit and the recovery, to GDS;
+       ``--only power,timing``: 44.51 mW, all passed; outline too small
+     - +0.486 at sign-off
+     - 0
+     - +0.024 at sign-off
+     - 0
+     - 0
+     - 
+     - ``lp-01.rst``
+   * - lp-03
+     - uncommitted, on f678f5f
+     - On the outline of release 1.3, whole sign-off of ``cma_top_lp``: 29
+       checks passed, frozen (2 TopVia1 vias) and electrical (one load 1%
+       over) failed; 44.16 mW
+     - +0.484 at sign-off
+     - 0
+     - +0.047 at sign-off
+     - 0
+     - 0
+     - 
+     - ``lp-01.rst``
+   * - lp-04
+     - a0b0b55
+     - With the supply vias of release 1.3, the sized spare leaves and the
+       recovery's load margin, whole sign-off of ``cma_top_lp`` with
+       ``--record``: SIGNOFF PASS, 31 checks passed; 44.18 mW
+     - +0.446 at sign-off
+     - 0
+     - +0.043 at sign-off
+     - 0
+     - 0
+     - 872,458
+     - ``lp-01.rst``
