@@ -1085,3 +1085,200 @@ order, outline, clock tree and the TopMetal1 and TopVia1 layers.
    * - Every other target of release 1.2
      - met, with SIGNOFF PASS at ``cma_top_metal`` and the three earlier
        levels
+
+Peak power recovery
+-------------------
+
+Release 2.0 implements the function of release 1.3 anew so that the block
+draws at most 61.0 mW in the workload, in the footprint of release 1.3. The
+measures below are ranked by what the power breakdown of release 1.3 gives
+each (run power-01, ``make power-breakdown``). Every figure of this section
+is at the typical corner with the workload's activity, as the sign-off's
+``power_mw`` is, and each saving is an estimate until release 2.0 is signed
+off.
+
+Target
+~~~~~~
+
+Release 1.3 draws 68.21 mW, and release 2.0 must draw at least 10.57% less::
+
+   68.21 mW x (1 - 0.1057) = 68.21 - 7.21 = 61.00 mW
+
+The SRAM access estimate (1.91 mW) and the leakage (0.01 mW) do not change,
+so the 7.21 mW must come from the other 66.29 mW, 10.9% of it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Two thirds of the power is clocking. The tree's buffers and inverters draw
+17.66 mW, the clock wires 3.52 mW and the gates 0.13 mW, and the register
+clock pins another 23.49 mW with their data held. The register data draws
+5.86 mW, the logic 15.52 mW, almost all of it in the three stages, and the
+SRAMs 2.02 mW with the access estimate. Of the 7,202 clock sinks, 4,512 are
+behind the 24 existing gates, but the data and combine gates are open in
+94.6% of cycles, so 2,112 of those registers are clocked almost as if they
+were free-running.
+
+Measures ranked by saving
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Register clock gating. Synthesis gives 3,412 registers a load enable, in
+   139 groups, and 2,574 of them hold in at least 98% of cycles
+   (``dn_data``, ``u_bank_ctrl.din`` and ``res_data_q`` change in 0.7% of
+   cycles). A gate saves the group's clock pin power in the cycles where
+   the enable holds, and costs its own internal and leakage power, 3.54 uW,
+   the mean of the existing gates. For the largest group (``u_stage3.u_bank_ctrl.din``, 96
+   registers on the free-running clock, one gate for every 8)::
+
+      0.4436 mW x 0.986 - 12 x 0.00354 mW = 0.437 - 0.042 = 0.395 mW
+
+   One free-running register saves 4.6 uW x 0.986 = 4.5 uW of clock pin
+   power, more than the 3.54 uW of a gate, so a gate pays for itself at one
+   register. The minimum group is still 8 registers, one full gate, because
+   the 28 smaller groups that gain add only 0.11 mW for 28 gates. The 92
+   groups of 8 registers and more whose hold net the breakdown found (2,903
+   registers, 380 gates) give 11.26 mW. The coefficient registers behind
+   the coefficient gates and the single registers of ``ring_clk`` lose on a
+   gate of their own and stay as they are.
+
+2. Clock tree replan. The tree builder put 433 of its 996 leaves on
+   ``sg13g2_buf_16``, which drive 36.9 fF on average, 7.8 sinks each. The
+   typical Liberty, at the sign-off's clock slew of 65 ps, gives::
+
+      Cell            Input   Internal energy of one edge at 40 fF
+      sg13g2_buf_16   17.05 fF    72.1 fJ
+      sg13g2_buf_8     8.57 fF    36.6 fJ
+      sg13g2_buf_4     3.70 fF    18.5 fJ
+
+   A free-running leaf toggles 2.75e8 times a second, so the same load on
+   ``sg13g2_buf_4`` saves::
+
+      internal     (72.1 - 18.5) fJ x 2.75e8 /s                      = 14.7 uW
+      parent pin   1/2 x (17.05 - 3.70) fF x (1.2 V)^2 x 2.75e8 /s   =  2.6 uW
+
+   Priced at each leaf's own load and density (leaves behind the tap,
+   weight and coefficient gates toggle less), the ``sg13g2_buf_16`` leaves
+   on ``sg13g2_buf_4`` save 4.60 mW, the ``sg13g2_buf_8`` leaves 0.60 mW and
+   the ``sg13g2_inv_16`` leaves on ``sg13g2_inv_4`` 0.48 mW, 5.67 mW in all.
+   The slowest edge is then 94 ps at the cell's pin, within the sign-off's
+   150 ps clock slew limit before the wire's own slew. The leaves that the
+   spare list names (one for each of the 90 groups) keep ``sg13g2_buf_8``
+   for room to add a spare flip-flop, which gives back
+   90 x (36.6 - 18.5) fJ x 2.75e8 /s = 0.45 mW, so the estimate is 5.2 mW.
+   Clusters of 8 sinks take the 996 leaves to about 900 and are
+   not counted, nor is the lighter load on the 259 ``sg13g2_buf_16``
+   branches (6.80 mW). After measure 1 about 370 of the leaves serve gated
+   registers, so the replan then adds about 63% of its own figure, 3.3 mW.
+
+3. Sizing and buffering after routing. The logic holds 3,358 buffers that
+   draw 0.44 mW of internal power, and 2,283 cells of drive 2 or more that
+   draw 0.66 mW. A cell of drive 2 takes about 1.7 times the energy of one
+   of drive 1 (``sg13g2_buf_2`` 9.8 fJ, ``sg13g2_buf_1`` 5.9 fJ), so
+   downsizing every one of them saves at most 0.4 x 0.66 = 0.26 mW, and
+   removing every buffer at most their 0.44 mW. The hold buffers must stay,
+   so the estimate is at most 0.7 mW. This measure is kept for its timing
+   margin rather than for its power.
+
+Operand isolation is left out, and the SRAM access power and the leakage
+are not targets.
+
+Implementation of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function is that of release 1.3. ``eco/lp/rtl.patch`` applies after the
+patches of releases 1.1 and 1.3 and moves the enable registers that hold in
+most cycles behind 105 new clock gates, each through the
+``clock_gate`` wrapper with ``scan_en`` holding it open in shift mode, and
+takes out the three combine gates, whose registers now have gates of their
+own, so 126 gates clock 6,146 of the 7,188 registers. A gate of registers
+with a reset is also open while the reset is asserted. A group holds at
+least 8 registers, one full leaf, since a mostly closed gate costs about
+2.3 uW and 8 held registers save about 35 uW. A gated
+register loads on every edge of its gated clock, so the gate's enable is its
+only enable. The multiplier operand and product registers load in every cycle
+and stay on their clocks. ``make equivalence-lp-rtl`` proves the synthesis of
+the gated RTL against that of the twice-patched RTL with the gates taken as
+enables, and ``make equivalence-lp-rtl-bad`` shows the proof failing on a gate
+with the wrong enable.
+
+The layout starts again from synthesis. The floorplan, grid, scan and
+placement stages of release 1.0 run unchanged, with the core area that
+release 1.0 derived given to the floorplan, so that the outline, pins and
+supply straps are those of releases 1.0 to 1.3. The spare groups of release
+1.2's plan are placed on the detailed placement (``flow/lp/spare_cells.tcl``)
+and routed with the rest.
+
+The clock tree stage (``flow/lp/7_clock_tree.tcl``) keeps the root, the
+trunk in the west channel and one tap per band. Each clock gate first moves to
+the centroid of its registers. The trees are then built from
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with a slew aim of
+0.22 ns at the slow corner, and ``sg13g2_buf_16`` is taken out of use while
+they are built, since the tree builder otherwise drove most leaves with it.
+Gated subtrees and the ``ring_clk`` tree hold up to 8 sinks a leaf, and the
+band trees up to 7, so that every free-running leaf has a load to spare for a
+later metal-only change. A band whose tree is more than one level (0.25 ns)
+shorter than the latest gets a buffer ahead of its tap for each level it
+lacks, and a clock net that the tree builder leaves over the fanout limit is
+split in two. The SRAM clock pins hang on the free-running level whose
+arrival is 0.3 to 0.75 ns before the aim of 0.9 ns ahead of their band. For
+each spare group the nearest free-running leaf with a load to spare, the
+leaf that the spare list names, gets a register at the group's centre as a
+probe while its buffer is sized up until that register's clock slew is at
+most 0.2 ns at the slow corner. Every net from the root to the last
+branching level carries the trunk rule, and a clock gate whose output drives
+a buffered subtree counts as branching, so the net into its clock pin does
+too.
+
+After detailed routing the recovery stage (``flow/lp/recover.tcl``)
+downsizes cells and removes setup and slew buffers in batches, keeping a
+change only while setup stays at 0.15 ns or more with the kit's current
+libraries at the slow corner and hold at 0.02 ns or more at both corners. It
+keeps every hold buffer, every cell that drives an SRAM input, the clock
+network, the scan enable trees, ties, diodes and spares, repairs loads and
+slews to a tenth under their limits and hold again, and routes the changes.
+The ECO stage of release 1.0 then runs unchanged on its result. Last,
+``flow/lp/supply_vias.tcl`` matches the supply vias to TopMetal1 with those of
+the routed release 1.3: the ECO stage takes rail via stacks out where each
+release's own trunk runs beside them, and the TopMetal1 straps belong to the
+chip's slot.
+
+Estimate and result
+~~~~~~~~~~~~~~~~~~~
+
+Each measure was judged at the clock tree stage with ``make power-estimate``,
+which times the stage at the typical corner on wires estimated from the
+placement, with the workload's activity of a routed run of the same netlist,
+and adds nothing for the SRAM accesses. The estimates read 3 to 4 mW under the
+sign-off's figure of the routed design, whose wires are longer, so they rank
+the measures and the sign-off measures them. The clock tree stage of release
+1.0, which releases 1.1 to 1.3 keep, reads 62.80 mW there with the activity
+of run release-1.3, against 66.30 mW measured without the SRAM access
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimate from the breakdown
+     - Estimate at the clock tree stage
+     - Measured at the sign-off
+   * - Clock tree replan alone, on the twice-patched RTL (run tree-01)
+     - 5.2 mW saved
+     - 57.10 mW, 5.70 mW under release 1.3
+     - 62.30 mW, 5.91 mW saved; clock network 15.64 mW against 21.32
+   * - Register clock gating with the replanned tree (run lp-01)
+     - 11.26 mW saved by the gating, 3.3 mW by the tree after it
+     - 40.40 mW
+     - 45.02 mW; clock network 10.20 mW, registers 18.41 mW against 29.35
+   * - Sizing and buffering after routing (run lp-02)
+     - at most 0.7 mW saved
+     - not estimated (the stage runs after routing)
+     - 0.51 mW saved, 44.51 mW
+   * - Peak power (``power_mw``), release 2.0 (run release-2.0)
+     - 53.6 mW, at most 61.0 mW required
+     - 42.3 mW with the SRAM access estimate
+     - 44.18 mW
+
+The gating saved more than the breakdown's estimate because the leaf buffers
+and wires behind a closed gate stop too, which the estimate left out, and
+because the replanned tree then drives fewer free-running sinks.

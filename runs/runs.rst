@@ -467,3 +467,39 @@ the macros.
      - 0
      - 872,458
      - ``lp-01.rst``
+   * - release-2.0
+     - 9f79f66
+     - The five levels to GDS and views from a clean checkout, whole
+       sign-off of each with ``--release``, SIGNOFF PASS at all five, the
+       kit-library run of ``cma_top_lp`` with its goals met, and the
+       project's checks (every one passed but the rule of ``check-kit-timing-bad``, corrected in 90f9689)
+     - +0.643, +0.648, +0.648, +0.648, +0.446 at sign-off
+     - 0
+     - +0.059, +0.059, +0.058, +0.058, +0.043 at sign-off
+     - 0
+     - 0
+     - 924,083, 924,769, 948,828, 948,828, 872,458
+     - ``release-2.0.rst``
+   * - kit-libraries-2.0
+     - 9f79f66
+     - Timing checks and goals of ``cma_top_lp`` in run release-2.0 with the
+       kit's current cell libraries, all passed, both goals met
+     - +0.255 at sign-off
+     - 0
+     - +0.022 at sign-off
+     - 0
+     - 0
+     - 872,458
+     - ``release-2.0.rst``
+   * - antenna-2.0
+     - 9f79f66
+     - The kit's own KLayout antenna deck and the stricter copy, each once on
+       the GDS of release 2.0 (the same sum in run release-2.0 and run
+       lp-04): 0 markers in 31 categories each, in about 13 minutes each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 872,458
+     - ``release-2.0.rst``

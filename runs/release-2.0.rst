@@ -1,0 +1,179 @@
+release-2.0: five releases signed off from one clean checkout
+============================================================
+
+A clean checkout of commit 9f79f66, with an empty build folder, ran ``make
+signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_CORES=12`` with an empty
+home folder. The goal rebuilt releases 1.0 to 1.3 as before, built release
+2.0 from the gated RTL through its own placement, spare, clock tree,
+recovery and supply via stages, wrote the views of all five, and ran
+``signoff run --release`` at ``cma_top``, ``cma_top_eco``,
+``cma_top_spare``, ``cma_top_metal`` and ``cma_top_lp`` in turn, each
+followed by the project's checks of its level, and for ``cma_top_lp`` also
+the kit-library configuration with ``--only timing,goals``. All five
+gave SIGNOFF PASS, and the kit-library goals were met. Of the project's
+checks every one passed but ``check-kit-timing-bad``, whose rule looked for
+the bad input's verdict as ``FAIL FAIL ...`` instead of ``FAIL ...``: the
+check printed ``FAIL timing of build/lp/checks/bad/kit_libraries.toml
+differs from the locked limits`` as it must, and the rule then reported that
+it ended before its verdict. So the goal exited 2. The rule was corrected in
+commit 90f9689 and passed on the same build. The goal took 2 hours, 8
+minutes and 15 seconds. Every figure of ``cma_top_lp`` in this run equals
+those of run lp-04, and the routed DEF and GDS of release 2.0 have the same
+sums in both builds (cfd4aa67... and 09c5d6be...).
+``release-2.0.png`` was drawn by ``make lp-picture`` in that build.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS cma_top: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS cma_top_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS cma_top_spare: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS cma_top_metal: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS cma_top_lp: 32 passed; not applicable: levels, faults
+
+   PASS  frozen       5 of 5 items passed      (cma_top_lp: ports, pins,
+                                                pin_order, outline, TopMetal1)
+   PASS  goals        4 of 4 items passed      (cma_top_lp: power_mw 44.18
+                                                against 61.0, and the three
+                                                goals of the locked limits)
+   PASS  record       20 of 20 items passed    (each of the five levels)
+   PASS  rebuilt      11 of 11 items passed    (views-lp/ with its sums)
+
+   cma_top_lp with the kit's current libraries, --only timing,goals:
+   PASS  goals        2 of 2 items passed      (setup +0.255 ns, hold +0.022 ns)
+
+Project checks
+--------------
+
+The checks of releases 1.0 to 1.3 ran as in run release-1.3, with the
+corrected trunk check: each of the four releases has the same 15 nets into
+clock gates at the default rule, 537.3 um, which ``signoff/pending`` lists as
+``clock_trunk_gate_inputs``, so each gave ``LISTED``. At ``cma_top_lp``:
+
+- ``make equivalence-lp``: the routed netlist EQUIVALENT to the synthesis
+  of the gated RTL, with ``scan_en`` held at 0. ``make equivalence-lp-rtl``:
+  that synthesis EQUIVALENT to the twice-patched RTL with the clock gates as
+  enables, from both resets and with ``race: hold``. ``make equivalence-lp-rtl-bad``: with the ring's
+  shift gate enabled by ``ring_in``, the proof gave NOT-EQUIVALENT (exit 1),
+  as it must.
+- ``make check-kit-timing``: the restated clocks and port budgets equal the
+  locked ones. The kit-library run: setup +0.255 ns and hold
+  +0.022 ns, both goals met.
+- The trunk check: 748 trunk nets, 82 of them into clock gates, each with
+  the rule; 6 nets keep 12 narrow pieces, which the open item
+  ``clock_trunk_narrow`` lists, so it gave ``LISTED``. The copies with the
+  trunk rule taken off two nets and off one gate input failed, and so did the
+  open item counted one short.
+- Scan shift through the nine chains (873 or 874 flip-flops on each ``clk``
+  chain, 203 on ``ring_clk``), the reset runs on the gated RTL and the
+  netlist, the floorplan (kept core area 3,223,361 um2, region densities 47.2%,
+  46.9% and 46.0%), the views against the sign-off (inputs within 2.3 ps slow
+  and 1.4 ps fast, outputs at most 72 ps lower), the clock, tap and power
+  figures, the state checks, and the SRAM access power.
+- Current density at 1.25 times peak: worst Metal1 rail 0.170 mA/um (VDD)
+  against 0.35, 51.4% margin, and no rail piece over the limit.
+- The spare reach: 80 groups, 1,300 cells, 372 tie nets of at most 8 pins,
+  worst reach 185.9 um; the list without the group whose loss leaves a cell
+  farthest failed on 153 cells.
+- ``make power-breakdown`` and ``make power-breakdown-lp``: the groups add up
+  to each level's ``power_mw`` (tables below), and the cut power file failed.
+
+The recovery stage in this build (``build/lp/recover/recover.rpt``) removed
+1,178 of 1,503 candidate buffers (762 of them fanout buffers, 190 from setup
+repair and 144 from synthesis) and downsized 710 cells, mostly from drive 2
+to drive 1. It kept all 707 hold cells (187 hold buffers, 163 delay cells
+and 357 drivers of SRAM inputs) and the 5 changes next to watched scan-data
+ends, and one load repair round on the routed wires mended the one load it
+left over. Setup with the kit's current libraries went from +0.337 to
++0.154 ns at the slow corner, and fast hold from +0.002 to +0.022 ns. Its own
+vectorless estimate saved 1.02 mW; between runs lp-01 and lp-02 the
+sign-off's figure fell by 0.51 mW.
+
+Power against release 1.3
+-------------------------
+
+By group, from ``make power-breakdown`` (release 1.3) and ``make
+power-breakdown-lp`` (release 2.0) in this build, in mW at the typical corner
+in the workload:
+
+==============================  ===========  ===========  ======
+Group                           Release 1.3  Release 2.0  Change
+==============================  ===========  ===========  ======
+Clock buffers and inverters          17.664        7.343  -10.321
+Clock gates                           0.126        0.360   +0.234
+Clock wires                           3.524        2.205   -1.319
+Register clock pins                  23.486       10.697  -12.789
+Register data                         5.856        7.809   +1.953
+Logic, ``u_stage1``                   5.189        4.584   -0.605
+Logic, ``u_stage2``                   5.099        4.580   -0.519
+Logic, ``u_stage3``                   5.191        4.533   -0.658
+Logic, rest of the block              0.039        0.028   -0.011
+SRAM macros                           0.115        0.115    0.000
+SRAM access estimate                  1.908        1.908    0.000
+Leakage                               0.014        0.013   -0.001
+Total (``power_mw``)                 68.210       44.176  -24.034
+==============================  ===========  ===========  ======
+
+The register data rises because a register behind a closed gate keeps its
+clock pin still while its D input goes on switching, and the held-data run
+that separates the two books that to the data.
+
+By unit, logic and registers together:
+
+==============  ===========  ===========
+Unit            Release 1.3  Release 2.0
+==============  ===========  ===========
+``u_stage1``         21.564       14.172
+``u_stage2``         21.281       14.689
+``u_stage3``         21.506       13.980
+``u_frame``           0.371        0.216
+``u_ring``            0.195        0.029
+``u_cfg_sync``        0.850        0.093
+Top level             2.443        0.997
+==============  ===========  ===========
+
+Each unit carries its share of the clock tree, its gates, its registers'
+clock and data power, the logic it feeds and, for the stages, its SRAMs.
+
+Clock network and supply
+------------------------
+
+================================================  ===============  ===============
+Figure                                            Release 1.3      Release 2.0
+================================================  ===============  ===============
+Clock network power (``clock_power_mw``)          21.32 mW         9.91 mW
+Clock buffers: 16x, 8x, 4x, 2x and 1x, inverters  692, 213, 290,   5, 1,405, 135,
+                                                  32, 7; 164       181, 0; 0
+Clock gates                                       24               126
+Clock wire, trunk rule and default (um)           94,924; 96,107   109,569; 100,877
+``clk`` register insertion, slow: min, max, mean  1.925, 2.113,    1.455, 2.027,
+                                                  2.027 ns         1.864 ns
+``clk`` register skew, slow and fast              0.188, 0.128 ns  0.571, 0.230 ns
+Worst Metal1 rail at 1.25 times peak              0.316 mA/um      0.170 mA/um
+Worst tap current at peak, VDD and VSS            12.820, 12.940   8.032, 8.135 mA
+IR drop at peak, VDD and VSS                      0.467%, 0.370%   0.294%, 0.237%
+IR drop at 1.25 times peak, VDD and VSS           0.584%, 0.463%   0.368%, 0.296%
+================================================  ===============  ===============
+
+Release 1.3's clock buffers are those of run power-01, its taps those of the
+integration notes, and its IR figures and worst rail those of run
+release-1.3.
+
+Not run or not met
+------------------
+
+- The narrow trunk pieces of release 2.0 and the gate inputs of releases
+  1.0 to 1.3, listed as above.
+- 19 of the 80 spare groups are more than 200 um from their nearest
+  free-running ``clk`` leaf with a load to spare, 588.9 um at worst (group
+  g36), against the plan's aim of 200 um.
+- Mutants at ``cma_top_lp``: 29 of 30 and 15 of 20 in control logic caught,
+  75% against the bar of 70% (release 1.3 85%); the new gates leave
+  survivors 93 and 105.
+- The kit's own antenna deck and the stricter copy ran once on the GDS of
+  release 2.0 (``runs.rst``, run antenna-2.0): 0 markers in 31 categories from each, on the GDS whose sum this run rebuilt (09c5d6be...). The kit's extra and density DRC rules were not
+  run.
+- ``check-kit-timing-bad`` failed in this run on a fault of its rule, as
+  above; corrected in 90f9689.
