@@ -199,18 +199,21 @@ puts [format "gate-input nets off the trunk rule: %d nets, %.1f um" [llength $mi
 set key clock_trunk_gate_inputs
 set release [expr {[info exists ::env(TRUNK_RELEASE)] ? $::env(TRUNK_RELEASE) : ""}]
 set pending [expr {[info exists ::env(TRUNK_PENDING)] ? $::env(TRUNK_PENDING) : "signoff/pending"}]
-set listed ""
-if {$release ne "" && [file exists $pending]} {
-    set input [open $pending]
+
+# Figures that a release's row of the open items gives after "release R has"
+proc listed_figures {key tail} {
+    if {$::release eq "" || ![file exists $::pending]} { return "" }
+    set input [open $::pending]
+    set figures ""
     foreach line [split [read $input] \n] {
         if {[lindex [split [string trim $line]] 0] ne $key} continue
-        set pattern "release [string map {. \\.} $release] has (\[0-9,\]+) nets? of (\[0-9,.\]+) um"
-        if {[regexp $pattern $line -> count length]} {
-            set listed [list [string map {, ""} $count] [string map {, ""} $length]]
-        }
+        set found [regexp -inline "release [string map {. \\.} $::release] has $tail" $line]
+        if {[llength $found]} { set figures [lmap figure [lrange $found 1 end] { string map {, ""} $figure }] }
     }
     close $input
+    return $figures
 }
+set listed [listed_figures $key {([0-9,]+) nets? of ([0-9,.]+) um}]
 set covered 0
 if {$listed ne ""} {
     lassign $listed listed_count listed_length
@@ -241,16 +244,7 @@ if {!$covered} {
 set narrow_key clock_trunk_narrow
 set narrow_pieces 0
 foreach miss $narrow_misses { incr narrow_pieces [lindex $miss 1] }
-set narrow_listed ""
-if {$release ne "" && [file exists $pending]} {
-    set input [open $pending]
-    foreach line [split [read $input] \n] {
-        if {[lindex [split [string trim $line]] 0] ne $narrow_key} continue
-        set pattern "release [string map {. \\.} $release] has (\[0-9\]+) nets? with (\[0-9\]+) narrow pieces?"
-        if {[regexp $pattern $line -> count pieces]} { set narrow_listed [list $count $pieces] }
-    }
-    close $input
-}
+set narrow_listed [listed_figures $narrow_key {([0-9]+) nets? with ([0-9]+) narrow pieces?}]
 set narrow_covered 0
 if {$narrow_listed ne ""} {
     lassign $narrow_listed listed_count listed_pieces
