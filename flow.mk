@@ -145,17 +145,18 @@ check-clock-trunk-gate-bad: $(LAYOUT_DIR)/final.odb
 	    || { echo "the check failed, but not on $$net"; exit 1; }
 	@echo "the check failed the gate input without its rule, as expected"
 
-# The same check with the release's narrow pieces listed one short, which
-# must fail on the count
+# The same check on a copy where a trunk net has a piece at the default width
 check-clock-trunk-narrow-bad: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(TRUNK_DIR)
-	@perl -pe 's/^(clock_trunk_narrow .* has \d+ nets? with )(\d+)/$$1 . ($$2 - 1)/e' $(TRUNK_PENDING) > $(TRUNK_DIR)/pending_narrow_bad
-	@if CHECK_DB=$< TRUNK_RELEASE=$(TRUNK_RELEASE) TRUNK_PENDING=$(TRUNK_DIR)/pending_narrow_bad \
-	    $(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/check_clock_trunk.tcl > $(TRUNK_DIR)/check_clock_trunk_narrow_bad.log 2>&1; then \
-	  echo "the check passed narrow pieces that the open item counts one short"; exit 1; fi
-	@grep -h "^FAIL clock_trunk_narrow lists" $(TRUNK_DIR)/check_clock_trunk_narrow_bad.log \
-	  || { echo "the check failed, but not on the count of narrow pieces"; exit 1; }
-	@echo "the check failed the open item counted one short, as expected"
+	@TRUNK_SOURCE_DB=$< TRUNK_BAD_DB=$(TRUNK_DIR)/clock_trunk_narrow_bad.odb \
+	  $(call run_layout,tests/cases/narrow_trunk.tcl,$(TRUNK_DIR)/narrow_trunk.log)
+	@grep -h "^added" $(TRUNK_DIR)/narrow_trunk.log
+	@if CHECK_DB=$(TRUNK_DIR)/clock_trunk_narrow_bad.odb $(CHECK_TRUNK) > $(TRUNK_DIR)/check_clock_trunk_narrow_bad.log 2>&1; then \
+	  echo "the check passed a trunk piece at the default width"; exit 1; fi
+	@grep -h "^FAIL" $(TRUNK_DIR)/check_clock_trunk_narrow_bad.log
+	@grep -q "^FAIL clk_trunk has 1 wire shapes under double width" $(TRUNK_DIR)/check_clock_trunk_narrow_bad.log \
+	  || { echo "the check failed, but not on the narrow piece of clk_trunk"; exit 1; }
+	@echo "the check failed the trunk piece at the default width, as expected"
 
 # Placed timing at the slow corner
 $(FLOW_DIR)/6_detail_place.timing.rpt: $(FLOW_DIR)/6_detail_place.odb flow/report_timing.tcl

@@ -53,15 +53,17 @@ $(eval $(call lp_stage,$(LP_RECOVER_DIR),10_eco,flow/10_eco.tcl,$(LP_RECOVER_DIR
 
 # TopVia1 supply vias as in release 1.3, then fill and the final database
 # The vias to the TopMetal1 straps belong to the chip's slot, so the stage
-# reads them from the routed release 1.3.
+# reads them from the routed release 1.3. It then routes each trunk net that
+# keeps a piece at the default width again, with the places that kept it
+# from the rule held clear.
 LP_FOOTPRINT_DEF := $(METAL_FLOW_DIR)/final.def
 $(LP_FINAL_DIR)/10_eco.inputs: FORCE | $(LP_RECOVER_DIR)/10_eco.odb $(LP_FOOTPRINT_DEF)
-	$(call content_stamp,$(LP_RECOVER_DIR)/10_eco.odb $(LP_FOOTPRINT_DEF) flow/lp/supply_vias.tcl $(FLOW_SCRIPTS))
+	$(call content_stamp,$(LP_RECOVER_DIR)/10_eco.odb $(LP_FOOTPRINT_DEF) flow/lp/supply_vias.tcl $(LP_ROUTE_SCRIPTS) $(FLOW_SCRIPTS))
 $(LP_FINAL_DIR)/10_eco.odb: $(LP_FINAL_DIR)/10_eco.inputs
 	@echo "matching the supply vias to TopMetal1 of release 2.0 with release 1.3"
-	@FLOW_DIR=$(LP_FINAL_DIR) FOOTPRINT_START=$(LP_RECOVER_DIR)/10_eco.odb FOOTPRINT_DEF=$(LP_FOOTPRINT_DEF) \
+	@FLOW_DIR=$(LP_FINAL_DIR) FOOTPRINT_START=$(LP_RECOVER_DIR)/10_eco.odb FOOTPRINT_DEF=$(LP_FOOTPRINT_DEF) LAYOUT_HOOKS=$(LP_HOOKS) \
 	  $(call run_layout,flow/lp/supply_vias.tcl,$(LP_FINAL_DIR)/supply_vias.log)
-	@grep -h "^took out\|^put back\|^left out\|^supply vias" $(LP_FINAL_DIR)/supply_vias.log
+	@grep -h "^took out\|^put back\|^left out\|^supply vias\|^trunk\|^router violations" $(LP_FINAL_DIR)/supply_vias.log
 .PRECIOUS: $(LP_FINAL_DIR)/10_eco.inputs $(LP_FINAL_DIR)/10_eco.odb
 $(eval $(call lp_stage,$(LP_FINAL_DIR),final,flow/11_final.tcl,$(LP_FINAL_DIR)/10_eco.odb,$(LP_ROUTE_SCRIPTS)))
 $(LP_FINAL_DIR)/final.def $(LP_FINAL_DIR)/final.v: $(LP_FINAL_DIR)/final.odb ;

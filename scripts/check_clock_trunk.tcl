@@ -102,7 +102,6 @@ proc routed_length {net} {
 # the open item of a release can cover them.
 set checked 0
 set misses {}
-set narrow_misses {}
 foreach clock {clk ring_clk} {
     set bterm [$block findBTerm $clock]
     if {$bterm eq "NULL"} { fail "port $clock is missing"; continue }
@@ -170,13 +169,7 @@ foreach clock {clk ring_clk} {
 
         # Keep a gate input's faults as one miss
         if {!$gate_input} {
-            foreach fault $faults {
-                if {$narrow && [string match "*wire shapes under double width*" $fault]} {
-                    lappend narrow_misses [list $name $narrow]
-                } else {
-                    fail $fault
-                }
-            }
+            foreach fault $faults { fail $fault }
         } elseif {[llength $faults]} {
             set length [routed_length $net]
             set gates [join [dict get $gate_inputs $name] ", "]
@@ -233,36 +226,6 @@ if {!$covered} {
     foreach miss $misses {
         lassign $miss name gates length first
         fail [format "gate input %s into %s, %.1f um routed: %s" $name $gates $length $first]
-    }
-}
-
-# Narrow pieces of a release's trunk
-# Where the router could not keep a trunk net's double spacing it wrote a
-# piece at the default width. A release whose trunk keeps such pieces lists
-# them under the key below with its count of nets and pieces, and passes
-# here only when both agree with the row.
-set narrow_key clock_trunk_narrow
-set narrow_pieces 0
-foreach miss $narrow_misses { incr narrow_pieces [lindex $miss 1] }
-set narrow_listed [listed_figures $narrow_key {([0-9]+) nets? with ([0-9]+) narrow pieces?}]
-set narrow_covered 0
-if {$narrow_listed ne ""} {
-    lassign $narrow_listed listed_count listed_pieces
-    if {![llength $narrow_misses]} {
-        fail "$narrow_key lists release $release, but no trunk net has a narrow piece, so its entry must be removed"
-    } elseif {[llength $narrow_misses] != $listed_count || $narrow_pieces != $listed_pieces} {
-        fail [format "%s lists %d nets with %d narrow pieces for release %s, the layout has %d nets with %d" \
-            $narrow_key $listed_count $listed_pieces $release [llength $narrow_misses] $narrow_pieces]
-    } else {
-        set narrow_covered 1
-        puts [format "LISTED %d trunk nets with %d narrow pieces, open item %s of release %s" \
-            [llength $narrow_misses] $narrow_pieces $narrow_key $release]
-    }
-}
-if {!$narrow_covered} {
-    foreach miss $narrow_misses {
-        lassign $miss name count
-        fail "$name has $count wire shapes under double width on Metal3 to Metal5"
     }
 }
 

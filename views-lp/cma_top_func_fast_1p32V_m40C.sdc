@@ -37,16 +37,16 @@ set_load 0.010 [get_ports {ring_out scan_out[*]}]
 set_load 0.025 [get_ports {cap* res_*}]
 
 # Budgets count from the mean clock arrival at the registers
-# clk reaches its registers 0.7739 ns (early) to 0.8554 ns (late) after its port, on average
+# clk reaches its registers 0.7739 ns (early) to 0.8553 ns (late) after its port, on average
 # ring_clk reaches its registers 0.5753 ns (early) to 0.6358 ns (late) after its port, on average
 
 # Sample input from the down-converter
-set_input_delay -clock clk -max 4.1554 [get_ports {in_strobe in_sample[*]}]
+set_input_delay -clock clk -max 4.1553 [get_ports {in_strobe in_sample[*]}]
 set_input_delay -clock clk -min 0.7739 [get_ports {in_strobe in_sample[*]}]
 
 # Captured signals and residual to the capture block
 set_output_delay -clock clk -max 2.8261 [get_ports {cap1_* cap2_* cap3_* res_*}]
-set_output_delay -clock clk -min -0.8554 [get_ports {cap1_* cap2_* cap3_* res_*}]
+set_output_delay -clock clk -min -0.8553 [get_ports {cap1_* cap2_* cap3_* res_*}]
 
 # Register ring
 set_input_delay -clock ring_clk -max 20.6358 [get_ports {ring_in ring_shift ring_load}]
@@ -57,17 +57,17 @@ set_output_delay -clock ring_clk -min -0.6358 [get_ports {ring_out}]
 # Scan chains, eight on clk and one on ring_clk
 # The scan data pins keep their setup check in functional mode too, so the
 # tester's budget is given within the core period.
-set_input_delay -clock clk -max 2.8554 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -max 2.8553 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay -clock clk -min 0.7739 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay -clock clk -max 1.2261 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -min -0.8554 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -min -0.8553 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay -clock ring_clk -max 2.6358 [get_ports {scan_in[8]}]
 set_input_delay -clock ring_clk -min 0.5753 [get_ports {scan_in[8]}]
 set_output_delay -clock ring_clk -max 1.4247 [get_ports {scan_out[8]}]
 set_output_delay -clock ring_clk -min -0.6358 [get_ports {scan_out[8]}]
 
 # Resets, timed by the bound below
-set_input_delay -clock clk -max 0.8554 [get_ports {rst_n}]
+set_input_delay -clock clk -max 0.8553 [get_ports {rst_n}]
 set_input_delay -clock clk -min 0.7739 [get_ports {rst_n}]
 set_input_delay -clock ring_clk -max 0.6358 [get_ports {ring_rst_n}]
 set_input_delay -clock ring_clk -min 0.5753 [get_ports {ring_rst_n}]
