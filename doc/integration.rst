@@ -126,7 +126,7 @@ The input and ring port figures of the first three models agree within 1.3
 ps, and those of releases 1.1 and 1.2 within 0.2 ps. The views of release
 1.3 are those that run release-1.3 rebuilt and the sign-off proved equal
 (``runs/release-1.3.rst``), and those of release 2.0 are those of run
-release-2.0 (``runs/release-2.0.rst``).
+release-2.0-2 (``runs/release-2.0.rst``).
 
 To move a chip that used release 1.0 or 1.1 to release 1.3, read the views
 of ``views-metal/``, time the top again with the new models, and run LVS with
@@ -253,7 +253,7 @@ and the SRAM clock pins are again clocked ahead of the registers round them
 for the SRAMs' input hold. The figures of release 1.3 below are the
 arrivals written in ``views-metal/`` and, for the registers and SRAM pins,
 those of Clocks and resets, which release 1.3 repeats within 1 ps. Those of
-release 2.0 are from ``make lp-checks`` in run release-2.0.
+release 2.0 are from ``make lp-checks`` in run release-2.0-2.
 
 .. list-table:: Clock insertion delay from the clock port (ns), release 1.3 against release 2.0
    :header-rows: 1
@@ -266,16 +266,16 @@ release 2.0 are from ``make lp-checks`` in run release-2.0.
      - 1.7690 to 1.9552
    * - ``clk`` arrival in the plain SDC, fast corner, early to late
      - 0.8607 to 0.9513
-     - 0.7739 to 0.8554
+     - 0.7739 to 0.8553
    * - ``clk`` registers, slow corner: min, max, mean
      - 1.925, 2.113, 2.027
-     - 1.455, 2.027, 1.864
+     - 1.455, 2.038, 1.864
    * - ``clk`` registers, fast corner: min, max, mean
      - 0.834, 0.963, 0.907
-     - 0.652, 0.882, 0.815
+     - 0.652, 0.891, 0.815
    * - ``clk`` global skew, slow and fast
      - 0.188, 0.128
-     - 0.571, 0.230
+     - 0.583, 0.239
    * - ``clk`` port register skew, slow and fast
      - 0.112, 0.066
      - 0.450, 0.161
@@ -289,7 +289,7 @@ release 2.0 are from ``make lp-checks`` in run release-2.0.
 The supply taps are the ten boxes of Supply, unchanged, and their currents
 fall with the power. The figures of release 1.3 are those of release 1.2 in
 Supply, which run release-1.3 repeats to 0.001 mA, and those of release 2.0
-are from run release-2.0. At 1.25 times peak each current is 1.25 times
+are from run release-2.0-2. At 1.25 times peak each current is 1.25 times
 the figure at peak.
 
 .. list-table:: Supply current of each tap at peak (mA), releases 1.3 and 2.0
@@ -548,7 +548,7 @@ The sign-off measures it at the typical corner. ``make figures`` measures it
 at the slow and fast corners with the same switching activity, on the views'
 libraries and parasitics.
 
-.. list-table:: Power at peak load, release 2.0 (run release-2.0) and release 1.2 (run release-1.2)
+.. list-table:: Power at peak load, release 2.0 (run release-2.0-2) and release 1.2 (run release-1.2)
    :header-rows: 1
 
    * - Corner
@@ -694,7 +694,7 @@ lower by up to 100 ps (or higher by up to 10 ps), because the sign-off removes t
 that a launching register shares with the reference register, which a model
 cannot remove. The comparisons of the releases are in ``runs/release-1.0.rst``,
 ``runs/release-1.1.rst``, ``runs/release-1.2.rst``, ``runs/release-1.3.rst``
-and ``runs/release-2.0.rst`` (inputs within 2.3 ps (slow) and 1.4 ps (fast); outputs at most 72 ps lower for release 2.0).
+and ``runs/release-2.0.rst`` (inputs within 2.3 ps (slow) and 1.5 ps (fast); outputs at most 72 ps lower for release 2.0).
 
 Test
 ----

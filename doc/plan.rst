@@ -1274,7 +1274,7 @@ estimate.
      - at most 0.7 mW saved
      - not estimated (the stage runs after routing)
      - 0.51 mW saved, 44.51 mW
-   * - Peak power (``power_mw``), release 2.0 (run release-2.0)
+   * - Peak power (``power_mw``), release 2.0 (run release-2.0-2)
      - 53.6 mW, at most 61.0 mW required
      - 42.3 mW with the SRAM access estimate
      - 44.18 mW

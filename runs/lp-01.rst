@@ -131,3 +131,59 @@ The rest passed: current density (worst Metal1 rail 0.170 mA/um), rail
 pieces, the trunk (its narrow pieces listed), scan shift through the nine
 chains, the reset runs, figures, state checks, SRAM access power, the spare
 reach (worst 185.9 um) and the bad input of each.
+
+Run lp-05. The narrow trunk pieces of run lp-04 were read one by one
+(``flow/lp/supply_vias.tcl`` on the same recovered database, in a scratch
+folder). Two kinds stood:
+
+- Five stubs of 0.12 um on Metal4 where the trunk drops from Metal5 just
+  above an SRAM row (``clknet_0__00836_`` at y = 693.84 um over
+  ``u_stage2.u_bank_b_lo``, ``clknet_0__00799_`` and ``clknet_0__00786_``
+  at y = 1,155.06 um over ``u_stage3.u_bank_b_lo``). The wide wire began
+  0.12 um above the via, 0.42 um from the macro's outline, and the router
+  wrote the piece between at the default width, 0.40 um from it. Routing the
+  nets again with the metal round them held clear only moved the drop along
+  the row (x = 1,023, 1,025, 1,029 um in three rounds).
+- Jogs of ``clk_band_stage3`` round TopVia1 pads that the supply-via stage
+  puts back at (1,080.08, 1,277.64) and beside the kept stack at (1,060.08,
+  1,277.64), and two Metal4 stubs beside the pads put back at (930.08,
+  442.26) and (550.08, 396.90). The router keeps the rule's spacing by
+  stepping aside on a default-width wire and does not detour.
+
+A stage that widened or dropped the pieces by editing the wires was tried
+and dropped: the widened Metal4 stubs come within 0.30 um of the macro
+outline, a jog widened to one side breaks the joints that the router's
+wiring check follows (14 faults on ``clk_band_stage3``), and dropping a
+covered stub would leave the via pad 0.355 um from the macro.
+
+The supply-via stage now holds the put-back pads clear while it routes the
+touched nets again, and then routes each trunk net that keeps a piece at
+the default width away from its pins again, for up to four rounds, with
+routing blockages (grown by the layer's spacing) over the spot of each
+piece, the part of any supply metal within a micron of it, and the whole
+edge of an SRAM within four spacings of it on Metal3 and Metal4. Round 1
+found the 8 pieces that the put-back routing left, round 2 one new stub
+(``clknet_0__00799_`` at 1,155.74 um) and round 3 none; 20 blockages were
+taken out again, and the router then counted no violation and its wiring
+check no fault (commit 8795175). The trunk check now passes with no open
+item for release 2.0: 748 trunk nets, 82 into clock gates, every piece on
+Metal3 to Metal5 at double width away from the pins.
+
+The whole sign-off of ``cma_top_lp`` on these files, with ``--record``,
+wrote the level's rows of ``signoff.csv``: SIGNOFF PASS, figures below. The
+routed DEF changed (sum deff2bfd...), and with it the GDS (260f1982...),
+the SPEF files, both Liberty views (the fast ``clk`` arc by up to 9 ps) and
+the fast-corner SDC files; the netlist did not change.
+
+.. code-block:: text
+
+   SIGNOFF PASS cma_top_lp: 31 passed; not applicable: levels, faults, record
+   power_mw=44.176 setup_slack_ns=0.4464 hold_slack_ns=0.042736 wire_length_um=3.2031e+06
+
+Against run lp-04: power 44.1762 to 44.1764 mW, setup +0.446375 to
++0.446404 ns, wire 3,203,140 to 3,203,130 um. The kit-library configuration
+with ``--only timing,goals`` gave setup +0.255 ns and hold +0.022 ns, both
+goals met, and ``make lp-checks`` passed every check and bad input, the new
+trunk bad case among them (a 3 um default-width piece added to
+``clk_trunk`` on Metal4 fails as ``clk_trunk has 1 wire shapes under double
+width``).

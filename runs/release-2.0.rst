@@ -1,26 +1,30 @@
 release-2.0: five releases signed off from one clean checkout
 ============================================================
 
-A clean checkout of commit 9f79f66, with an empty build folder, ran ``make
-signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_CORES=12`` with an empty
-home folder. The goal rebuilt releases 1.0 to 1.3 as before, built release
-2.0 from the gated RTL through its own placement, spare, clock tree,
-recovery and supply via stages, wrote the views of all five, and ran
-``signoff run --release`` at ``cma_top``, ``cma_top_eco``,
-``cma_top_spare``, ``cma_top_metal`` and ``cma_top_lp`` in turn, each
-followed by the project's checks of its level, and for ``cma_top_lp`` also
-the kit-library configuration with ``--only timing,goals``. All five
-gave SIGNOFF PASS, and the kit-library goals were met. Of the project's
-checks every one passed but ``check-kit-timing-bad``, whose rule looked for
-the bad input's verdict as ``FAIL FAIL ...`` instead of ``FAIL ...``: the
-check printed ``FAIL timing of build/lp/checks/bad/kit_libraries.toml
-differs from the locked limits`` as it must, and the rule then reported that
-it ended before its verdict. So the goal exited 2. The rule was corrected in
-commit 90f9689 and passed on the same build. The goal took 2 hours, 8
-minutes and 15 seconds. Every figure of ``cma_top_lp`` in this run equals
-those of run lp-04, and the routed DEF and GDS of release 2.0 have the same
-sums in both builds (cfd4aa67... and 09c5d6be...).
-``release-2.0.png`` was drawn by ``make lp-picture`` in that build.
+Run release-2.0-2. A clean checkout of commit 8795175, with an empty build
+folder, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8
+SIGNOFF_CORES=12`` with an empty home folder. The goal rebuilt releases 1.0
+to 1.3 as before, built release 2.0 from the gated RTL through its own
+placement, spare, clock tree, recovery and supply via stages, wrote the
+views of all five, and ran ``signoff run --release`` at ``cma_top``,
+``cma_top_eco``, ``cma_top_spare``, ``cma_top_metal`` and ``cma_top_lp`` in
+turn, each followed by the project's checks of its level, and for
+``cma_top_lp`` also the kit-library configuration with ``--only
+timing,goals``. All five gave SIGNOFF PASS, the kit-library goals were met,
+every project check and bad input passed, and the goal exited 0, after 2
+hours, 0 minutes and 39 seconds. The routed DEF and GDS of release 2.0 have
+the sums of run lp-05 (deff2bfd... and 260f1982...), and every figure of
+``cma_top_lp`` equals that run's. ``release-2.0.png`` was drawn by ``make
+lp-picture`` in this build.
+
+Run release-2.0, the first release run, from commit 9f79f66, also gave
+SIGNOFF PASS at all five levels, but its trunk kept 12 pieces at the default
+width on 6 nets, listed then as an open item, and its goal exited 2 on a
+fault of the ``check-kit-timing-bad`` rule (corrected in 90f9689). Its
+DEF and GDS sums were cfd4aa67... and 09c5d6be...; the supply-via stage of
+8795175 routed 6 trunk nets and 9 signal nets again; power and setup moved
+by under 0.01%, and the ``clk`` register skew at the slow corner went from
+0.571 to 0.583 ns (run lp-05 in ``lp-01.rst``).
 
 Verdicts
 --------
@@ -62,15 +66,17 @@ clock gates at the default rule, 537.3 um, which ``signoff/pending`` lists as
   locked ones. The kit-library run: setup +0.255 ns and hold
   +0.022 ns, both goals met.
 - The trunk check: 748 trunk nets, 82 of them into clock gates, each with
-  the rule; 6 nets keep 12 narrow pieces, which the open item
-  ``clock_trunk_narrow`` lists, so it gave ``LISTED``. The copies with the
-  trunk rule taken off two nets and off one gate input failed, and so did the
-  open item counted one short.
+  the rule and every piece on Metal3 to Metal5 away from its pins at double
+  width; it passed with no open item of release 2.0. The copies with the
+  trunk rule taken off two nets and off one gate input failed, and so did
+  the copy with a 3 um default-width piece added to ``clk_trunk``. The
+  supply-via stage found 8, 1 and then 0 narrow pieces in its three rounds,
+  and the router counted no violation without the blockages.
 - Scan shift through the nine chains (873 or 874 flip-flops on each ``clk``
   chain, 203 on ``ring_clk``), the reset runs on the gated RTL and the
   netlist, the floorplan (kept core area 3,223,361 um2, region densities 47.2%,
   46.9% and 46.0%), the views against the sign-off (inputs within 2.3 ps slow
-  and 1.4 ps fast, outputs at most 72 ps lower), the clock, tap and power
+  and 1.5 ps fast, outputs at most 72 ps lower), the clock, tap and power
   figures, the state checks, and the SRAM access power.
 - Current density at 1.25 times peak: worst Metal1 rail 0.170 mA/um (VDD)
   against 0.35, 51.4% margin, and no rail piece over the limit.
@@ -147,10 +153,10 @@ Clock network power (``clock_power_mw``)          21.32 mW         9.91 mW
 Clock buffers: 16x, 8x, 4x, 2x and 1x, inverters  692, 213, 290,   5, 1,405, 135,
                                                   32, 7; 164       181, 0; 0
 Clock gates                                       24               126
-Clock wire, trunk rule and default (um)           94,924; 96,107   109,569; 100,877
-``clk`` register insertion, slow: min, max, mean  1.925, 2.113,    1.455, 2.027,
+Clock wire, trunk rule and default (um)           94,924; 96,107   109,591; 100,878
+``clk`` register insertion, slow: min, max, mean  1.925, 2.113,    1.455, 2.038,
                                                   2.027 ns         1.864 ns
-``clk`` register skew, slow and fast              0.188, 0.128 ns  0.571, 0.230 ns
+``clk`` register skew, slow and fast              0.188, 0.128 ns  0.583, 0.239 ns
 Worst Metal1 rail at 1.25 times peak              0.316 mA/um      0.170 mA/um
 Worst tap current at peak, VDD and VSS            12.820, 12.940   8.032, 8.135 mA
 IR drop at peak, VDD and VSS                      0.467%, 0.370%   0.294%, 0.237%
@@ -164,8 +170,10 @@ release-1.3.
 Not run or not met
 ------------------
 
-- The narrow trunk pieces of release 2.0 and the gate inputs of releases
-  1.0 to 1.3, listed as above.
+- The gate inputs of releases 1.0 to 1.3 at the default rule, listed as
+  above. The trunk's double spacing has no check of its own (the trunk
+  check measures width, the sign-off holds nets with a rule to the LEF's
+  spacing).
 - 19 of the 80 spare groups are more than 200 um from their nearest
   free-running ``clk`` leaf with a load to spare, 588.9 um at worst (group
   g36), against the plan's aim of 200 um.
@@ -173,7 +181,6 @@ Not run or not met
   75% against the bar of 70% (release 1.3 85%); the new gates leave
   survivors 93 and 105.
 - The kit's own antenna deck and the stricter copy ran once on the GDS of
-  release 2.0 (``runs.rst``, run antenna-2.0): 0 markers in 31 categories from each, on the GDS whose sum this run rebuilt (09c5d6be...). The kit's extra and density DRC rules were not
-  run.
-- ``check-kit-timing-bad`` failed in this run on a fault of its rule, as
-  above; corrected in 90f9689.
+  release 2.0 (``runs.rst``, run antenna-2.0-2): 0 markers in 31 categories
+  from each, on the GDS whose sum this run rebuilt (260f1982...). The kit's
+  extra and density DRC rules were not run.

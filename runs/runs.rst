@@ -8,7 +8,7 @@ of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
 itself (``signoff run ... --record``), from run record-1.1 for ``cma_top``
 and ``cma_top_eco``, from run record-1.2 for ``cma_top_spare`` and from run
-record-1.3 for ``cma_top_metal`` and from run lp-04 for ``cma_top_lp``, and
+record-1.3 for ``cma_top_metal`` and from run lp-05 for ``cma_top_lp``, and
 ``em-ir.txt`` and ``rail-model.txt`` by the checks of run release-1.3 at
 ``cma_top_metal``. Where a row gives two to five figures, they are those of
 ``cma_top``, ``cma_top_eco``, ``cma_top_spare``, ``cma_top_metal`` and
@@ -501,5 +501,55 @@ the macros.
      - 
      - 
      - 
+     - 872,458
+     - ``release-2.0.rst``
+   * - lp-05
+     - 8795175
+     - The trunk nets with default-width pieces routed again with the
+       places that kept them from the rule held clear (8, 1, 0 pieces in
+       three rounds), to GDS; whole sign-off of ``cma_top_lp`` with
+       ``--record``: SIGNOFF PASS, 31 checks passed; 44.18 mW; the trunk
+       check passes with no open item
+     - +0.446 at sign-off
+     - 0
+     - +0.043 at sign-off
+     - 0
+     - 0
+     - 872,458
+     - ``lp-01.rst``
+   * - antenna-2.0-2
+     - 8795175
+     - The kit's own KLayout antenna deck and the stricter copy, each once on
+       the GDS of run lp-05 (sum 260f1982...): 0 markers in 31 categories
+       each, in 12.7 and 11.0 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 872,458
+     - ``release-2.0.rst``
+   * - release-2.0-2
+     - 8795175
+     - The five levels to GDS and views from a clean checkout, whole
+       sign-off of each with ``--release``, SIGNOFF PASS at all five, the
+       kit-library run of ``cma_top_lp`` with its goals met, and every
+       project check passed; the goal exited 0 in 2 h 1 min
+     - +0.643, +0.648, +0.648, +0.648, +0.446 at sign-off
+     - 0
+     - +0.059, +0.059, +0.058, +0.058, +0.043 at sign-off
+     - 0
+     - 0
+     - 924,083, 924,769, 948,828, 948,828, 872,458
+     - ``release-2.0.rst``
+   * - kit-libraries-2.0-2
+     - 8795175
+     - Timing checks and goals of ``cma_top_lp`` in run release-2.0-2 with
+       the kit's current cell libraries, all passed, both goals met
+     - +0.255 at sign-off
+     - 0
+     - +0.022 at sign-off
+     - 0
+     - 0
      - 872,458
      - ``release-2.0.rst``

@@ -48,11 +48,11 @@ cma_top_lp,exceptions,10
 cma_top_lp,hold_slack_ns,0.042736
 cma_top_lp,max_delays_ns,57
 cma_top_lp,period_ns,7.272
-cma_top_lp,power_mw,44.1762
-cma_top_lp,setup_slack_ns,0.446375
+cma_top_lp,power_mw,44.1764
+cma_top_lp,setup_slack_ns,0.446404
 cma_top_lp,synth_cells,40036
 cma_top_lp,timed_endpoints,37009
-cma_top_lp,wire_length_um,3.20314e+06
+cma_top_lp,wire_length_um,3.20313e+06
 cma_top_metal,bench_cycles_per_sample,72
 cma_top_metal,bench_latency_margin_cycles,3045
 cma_top_metal,bench_latency_margin_n64_cycles,741
