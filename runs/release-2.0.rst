@@ -176,7 +176,13 @@ Not run or not met
   spacing).
 - 19 of the 80 spare groups are more than 200 um from their nearest
   free-running ``clk`` leaf with a load to spare, 588.9 um at worst (group
-  g36), against the plan's aim of 200 um.
+  g36), against the plan's aim of 200 um (``spare_leaf_reach`` in
+  ``signoff/pending``).
+- 13 of the 126 clock gates have their registers more than 200 um from their
+  centroid on average (the clock tree stage's log): each stage's tap-line
+  gate 561 to 611 um, SRAM data-in gate 442 to 747 um and ``dn_data`` gate
+  491 to 529 um, so those registers are not placed together
+  (``clock_gate_register_spread``).
 - Mutants at ``cma_top_lp``: 29 of 30 and 15 of 20 in control logic caught,
   75% against the bar of 70% (release 1.3 85%); the new gates leave
   survivors 93 and 105.

@@ -503,6 +503,22 @@ the macros.
      - 
      - 872,458
      - ``release-2.0.rst``
+   * - trunk-trials
+     - uncommitted, on 8da673f
+     - The supply-via stage of release 2.0 on the recovered database of run
+       lp-04 in a scratch folder: put-back pads held clear (8 narrow pieces
+       left), supply metal near each piece held too (6, 4 rounds without
+       gain), macro edges held locally (the SRAM stubs moved along the row),
+       and a stage that widened or dropped the pieces by editing the wires
+       (1 widened, 5 left; 14 wiring faults): all dropped for the stage of
+       lp-05
+     - 
+     - 
+     - 
+     - 0
+     - 0 to 14
+     - 
+     - ``lp-01.rst``
    * - lp-05
      - 8795175
      - The trunk nets with default-width pieces routed again with the
