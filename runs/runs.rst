@@ -507,16 +507,16 @@ the macros.
      - uncommitted, on 8da673f
      - The supply-via stage of release 2.0 on the recovered database of run
        lp-04 in a scratch folder: put-back pads held clear (8 narrow pieces
-       left), supply metal near each piece held too (6, 4 rounds without
-       gain), macro edges held locally (the SRAM stubs moved along the row),
-       and a stage that widened or dropped the pieces by editing the wires
-       (1 widened, 5 left; 14 wiring faults): all dropped for the stage of
-       lp-05
+       left), supply metal near each piece held too (8 to 6 pieces in four
+       rounds), macro edges held locally as well (8 to 3; the SRAM stubs
+       moved along the row), and a stage that widened or dropped the pieces
+       by editing the wires (1 widened, 5 left, 14 wiring faults): all
+       dropped for the stage of lp-05
      - 
      - 
      - 
      - 0
-     - 0 to 14
+     - 14 wiring faults in the last trial
      - 
      - ``lp-01.rst``
    * - lp-05
