@@ -13,8 +13,10 @@ proc is_clock_cell {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getNa
 proc is_clock_gate {inst} { string match sg13g2_slgcp_* [[$inst getMaster] getName] }
 
 # Move each clock gate to the centre of its registers
-# A gate's registers share its enable logic, so placement already keeps them
-# together. The gate goes to their centroid so that its subtree is short.
+# Placement spreads a gate's registers by the logic that they feed, and 13
+# gates keep them more than 200 um from their centroid on average (up to
+# 747 um, as the log below reports). The gate still goes to the centroid,
+# which is as short as one gate's subtree can be.
 set gates [lmap inst [$block getInsts] { expr {[is_clock_gate $inst] ? $inst : [continue]} }]
 foreach gate $gates {
     set xs {}
