@@ -20,7 +20,7 @@ export FLOW_PINS := flow/cma_top.pins
 STAGES := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
           7_clock_tree 8_global_route 9_detail_route 10_eco
 
-.PHONY: synth synth-units floorplan place route gds check-clock-trunk check-clock-trunk-bad check-clock-trunk-gate-bad check-clock-trunk-narrow-bad flow-ci check-floorplan check-floorplan-bad check-ci-bad \
+.PHONY: synth synth-units floorplan place route gds check-clock-trunk check-clock-trunk-bad check-clock-trunk-gate-bad check-clock-trunk-narrow-bad check-clock-trunk-spacing-bad flow-ci check-floorplan check-floorplan-bad check-ci-bad \
         equivalence-synth equivalence-place layout-picture route-picture FORCE
 
 synth: $(SYN_NETLIST)
@@ -99,12 +99,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/12_gds.py
 LAYOUT_DIR ?= $(FLOW_DIR)
 
 # Clock trunk rule on the routed database
-# TRUNK_RELEASE names the release whose entry in the open items may list
-# gate-input nets at the default rule, and is empty for any other layout.
+# TRUNK_RELEASE names the release whose entries in the open items may list
+# misses of the check, and is empty for any other layout.
 # TRUNK_DIR takes the logs and the broken copies.
 TRUNK_RELEASE ?= $(strip $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),1.0) $(if $(filter $(ECO_FLOW_DIR),$(LAYOUT_DIR)),1.1) \
                          $(if $(filter $(SPARE_FLOW_DIR),$(LAYOUT_DIR)),1.2) $(if $(filter $(METAL_FLOW_DIR),$(LAYOUT_DIR)),1.3) \
-                         $(if $(filter $(LP_FINAL_DIR),$(LAYOUT_DIR)),2.0))
+                         $(if $(filter $(LP_FINAL_DIR),$(LAYOUT_DIR)),2.0) $(if $(filter $(FAST_FINAL_DIR),$(LAYOUT_DIR)),3.0))
 TRUNK_PENDING ?= signoff/pending
 TRUNK_DIR ?= $(LAYOUT_DIR)
 CHECK_TRUNK = TRUNK_RELEASE=$(TRUNK_RELEASE) TRUNK_PENDING=$(TRUNK_PENDING) \
@@ -112,7 +112,7 @@ CHECK_TRUNK = TRUNK_RELEASE=$(TRUNK_RELEASE) TRUNK_PENDING=$(TRUNK_PENDING) \
 check-clock-trunk: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(TRUNK_DIR)
 	@CHECK_DB=$(LAYOUT_DIR)/final.odb $(CHECK_TRUNK) > $(TRUNK_DIR)/check_clock_trunk.log 2>&1; status=$$?; \
-	  grep -v "^\[\|^read\|^generated" $(TRUNK_DIR)/check_clock_trunk.log; exit $$status
+	  grep -v "^\[\|^read\|^generated\|^  spaced" $(TRUNK_DIR)/check_clock_trunk.log; exit $$status
 
 # The same check on a copy whose trunk lost its rule in two places
 check-clock-trunk-bad: $(LAYOUT_DIR)/final.odb
@@ -157,6 +157,22 @@ check-clock-trunk-narrow-bad: $(LAYOUT_DIR)/final.odb
 	@grep -q "^FAIL clk_trunk has 1 wire shapes under double width" $(TRUNK_DIR)/check_clock_trunk_narrow_bad.log \
 	  || { echo "the check failed, but not on the narrow piece of clk_trunk"; exit 1; }
 	@echo "the check failed the trunk piece at the default width, as expected"
+
+# The same check on a copy where a signal wire runs inside the double spacing of a trunk net
+check-clock-trunk-spacing-bad: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(TRUNK_DIR)
+	@TRUNK_SOURCE_DB=$< TRUNK_BAD_DB=$(TRUNK_DIR)/clock_trunk_spacing_bad.odb \
+	  $(call run_layout,tests/cases/crowded_trunk.tcl,$(TRUNK_DIR)/crowded_trunk.log)
+	@grep -h "^added" $(TRUNK_DIR)/crowded_trunk.log
+	@if CHECK_DB=$(TRUNK_DIR)/clock_trunk_spacing_bad.odb $(CHECK_TRUNK) > $(TRUNK_DIR)/check_clock_trunk_spacing_bad.log 2>&1; then \
+	  echo "the check passed a signal wire inside the trunk spacing"; exit 1; fi
+	@grep -h "^FAIL\|^trunk spacing" $(TRUNK_DIR)/check_clock_trunk_spacing_bad.log
+	@set -- $$(sed -n 's/^added a piece of \([^ ]*\) on \([^ ]*\) at \([0-9.]*\) um beside \([^ ]*\), inside its rule spacing of \([0-9.]*\) um.*/\1 \2 \3 \4 \5/p' \
+	  $(TRUNK_DIR)/crowded_trunk.log); \
+	  test $$# -eq 5 || { echo "the broken copy names no net"; exit 1; }; \
+	  grep "^FAIL $$4 has [0-9]* wire pieces on $$2 under the rule spacing of $$5 um" $(TRUNK_DIR)/check_clock_trunk_spacing_bad.log \
+	    | grep -qF "at worst $$3 um from $$1" || { echo "the check failed, but not on $$4 at $$3 um from $$1"; exit 1; }
+	@echo "the check failed the signal wire inside the trunk spacing, as expected"
 
 # Placed timing at the slow corner
 $(FLOW_DIR)/6_detail_place.timing.rpt: $(FLOW_DIR)/6_detail_place.odb flow/report_timing.tcl

@@ -102,7 +102,7 @@ lp-views-update: lp-views
 	@cp $(LP_DIR)/views/cma_top_spares.txt views-lp/
 
 lp-checks: $(LP_SRC)/applied $(LP_FINAL_DIR)/spares.txt
-	@$(MAKE) --no-print-directory -k $(LP_CHECKS) check-clock-trunk-bad check-clock-trunk-gate-bad check-clock-trunk-narrow-bad $(LP_VARS)
+	@$(MAKE) --no-print-directory -k $(LP_CHECKS) check-clock-trunk-bad check-clock-trunk-gate-bad check-clock-trunk-narrow-bad check-clock-trunk-spacing-bad $(LP_VARS)
 	@$(MAKE) --no-print-directory -k check-lp-spare-reach check-lp-spare-reach-bad
 
 # Clocks and port budgets of the kit-library configuration, which restates
