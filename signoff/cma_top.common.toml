@@ -1,4 +1,7 @@
-# Sign-off settings shared by cma_top and cma_top_eco
+# Sign-off settings shared by releases 1.0 to 2.0, at the 137.5 MHz core clock
+# The modes' constraints and the SRAM access estimate follow the core clock;
+# the rest is shared with the 160 MHz grade (signoff/cma_top.shared.toml).
+include = ["signoff/cma_top.shared.toml"]
 
 [[mode]]
 name = "func"
@@ -8,84 +11,8 @@ sdc = ["constraints/cma_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cma_top.shift.sdc"]
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# The kit's own LEFs, whose via rules the layout uses
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# Scan data pins, timed inside the core period in both modes
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# Shift mode keeps the functional budgets
-[[timing.port]]
-name = "in_*"
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-
-[[timing.port]]
-name = ["cap*", "res_*"]
-modes = ["shift"]
-output_ns = [0.0, 3.6]
-load_ff = 25
-
-[[timing.port]]
-name = ["ring_in", "ring_shift", "ring_load", "ring_out"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-# Scan is stitched in the layout flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped and stitched after the floorplan"
-
-# Configuration crossing
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.req_q"]
-reason = "transfer request into the core through u_cfg_sync.u_req_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.ack_q", "u_cfg_sync.refresh_q"]
-reason = "acknowledge and post-reset refresh request into the ring through u_cfg_sync.u_ack_sync and u_cfg_sync.u_refresh_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_sync.held_cfg_q", "u_cfg_sync.held_clear_q"]
-reason = "held configuration words, written only while request and acknowledge are low and captured on the core's synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_sync.snapshot_q"]
-reason = "held status snapshot, written as the acknowledge rises and captured on the ring's synchronized acknowledge"
-
-# Resets
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "ring_rst_n"]
-reason = "test_mode hands both resets to the tester past the synchronizers"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n", "ring_rst_n"]
-reason = "asserted asynchronously and released through u_core_rst and u_ring_rst"
-
-# Peak power over whole block periods with all three stages busy
+# SRAM access power at the 137.5 MHz core clock
 [power]
-workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
 # SRAM access power, an estimate from the macro's data sheet
 # The power analysis weights the SRAM model's access energy by independent
 # enable probabilities and finds about 4 uW of it for each macro. The data
@@ -94,13 +21,3 @@ to_ns = "power_to_ns"
 # the workload, 2.223% of the cycles, that is 0.169 mW, less the 0.010 mW that
 # the analysis already gives it (make sram-power).
 macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 0.159
-# Five taps per rail on the north edge, as flow/2_power_grid.tcl places them
-sources.VDD = [["TopMetal1", 240.08, 1566.70], ["TopMetal1", 640.08, 1566.70], ["TopMetal1", 1140.08, 1566.70],
-               ["TopMetal1", 1540.08, 1566.70], ["TopMetal1", 1940.08, 1566.70]]
-sources.VSS = [["TopMetal1", 290.08, 1566.70], ["TopMetal1", 690.08, 1566.70], ["TopMetal1", 1090.08, 1566.70],
-               ["TopMetal1", 1490.08, 1566.70], ["TopMetal1", 1890.08, 1566.70]]
-
-# The kit's extra rules run on one core for over an hour at this size, and a
-# release of over 10,000 cells leaves them out as well.
-[decks]
-extra_rules = false
