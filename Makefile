@@ -15,24 +15,27 @@ include masks.mk
 include metal-bench.mk
 include rail-trace.mk
 include lp-rtl.mk
+include fast-rtl.mk
 include lp.mk
 include lp-spare.mk
 include recover.mk
 include power.mk
+include fast.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/cma_top.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test ci signoff signoff-early signoff-early-eco signoff-early-lp signoff-kit-libraries views views-update
+.PHONY: test ci signoff signoff-early signoff-early-eco signoff-early-lp signoff-early-fast signoff-kit-libraries views views-update
 
 # Lock, design description, testbench, mutants and coverage, as CI runs them
 # The ECO level runs its lock, design description and testbench on the
 # patched copy, the spare level, which keeps that function, its lock and
 # design description, and the metal level its lock, design description and
-# testbench on the twice-patched copy. They run alongside the first level's
-# run, with their logs printed after it, and their mutants run in make signoff.
-test: eco-sources metal-sources lp-sources
+# testbench on the twice-patched copy, and releases 2.0 and 3.0 theirs on
+# their own copies. They run alongside the first level's run, with their logs
+# printed after it, and their mutants run in make signoff.
+test: eco-sources metal-sources lp-sources fast-sources
 	@mkdir -p build/signoff
 	@$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 3 --out build/signoff/test-eco \
 	  > build/signoff/test-eco.log 2>&1 & eco=$$!; \
@@ -42,6 +45,8 @@ test: eco-sources metal-sources lp-sources
 	  > build/signoff/test-metal.log 2>&1 & metal=$$!; \
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench -j 3 --out build/signoff/test-lp \
 	  > build/signoff/test-lp.log 2>&1 & lp=$$!; \
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench -j 3 --out build/signoff/test-fast \
+	  > build/signoff/test-fast.log 2>&1 & fast=$$!; \
 	status=0; \
 	echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/test || status=1; \
@@ -49,6 +54,7 @@ test: eco-sources metal-sources lp-sources
 	wait $$spare || status=1; \
 	wait $$metal || status=1; \
 	wait $$lp || status=1; \
+	wait $$fast || status=1; \
 	echo "$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench"; \
 	cat build/signoff/test-eco.log; \
 	echo "$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design"; \
@@ -57,6 +63,8 @@ test: eco-sources metal-sources lp-sources
 	cat build/signoff/test-metal.log; \
 	echo "$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench"; \
 	cat build/signoff/test-lp.log; \
+	echo "$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench"; \
+	cat build/signoff/test-fast.log; \
 	exit $$status
 
 # Constraints of the placed design before routing
@@ -85,17 +93,23 @@ signoff-early-eco: $(ECO_SYN_NETLIST) $(METAL_SYN_NETLIST)
 signoff-early-lp: $(LP_FLOW_DIR)/6_detail_place.odb
 	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_FLOW_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/early-lp
 
+# Constraints of release 3.0 on its own placement
+signoff-early-fast: $(FAST_FLOW_DIR)/6_detail_place.odb
+	$(SIGNOFF) run $(FAST_CONFIG) --early $(FAST_FLOW_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/early-fast
+
 # Everything CI checks on a clean checkout
-ci: test flow-ci signoff-early-lp check-kit-timing check-kit-timing-bad check-ci-bad equivalence-place signoff-early signoff-early-eco check-floorplan check-floorplan-bad \
+# Of the two new implementations, CI places release 3.0.
+ci: test flow-ci signoff-early-fast check-kit-timing-fast check-kit-timing-fast-bad check-kit-timing check-kit-timing-bad check-ci-bad equivalence-place signoff-early signoff-early-eco check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset-x check-reset-x-bad check-em-bad check-rail-pieces-bad \
     check-power-sources check-power-sources-bad check-state check-state-bad check-drop-bad check-drop-faults
 	@echo "CI PASS"
 
-# Whole sign-off of the five levels, each followed by the project's own checks
+# Whole sign-off of the six levels, each followed by the project's own checks
 # Release 1.0 (cma_top) is signed off first, then its ECO (cma_top_eco,
 # release 1.1), the spare cells on that (cma_top_spare, release 1.2), the
-# metal-only change on those (cma_top_metal, release 1.3), and the new
-# implementation of release 2.0 (cma_top_lp), whose kit-library timing runs
+# metal-only change on those (cma_top_metal, release 1.3), the new
+# implementation of release 2.0 (cma_top_lp) and the 160 MHz grade of
+# release 3.0 (cma_top_fast). The kit-library timing of the last two runs
 # with its goals. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the
 # runs. The project's checks run even when a sign-off fails, and any failure
 # fails the goal.
@@ -105,8 +119,9 @@ RELEASE_CHECKS := check-em check-rail-pieces check-rail-model check-rail-model-b
                   sram-power sram-power-bad
 LP_RELEASE_CHECKS := equivalence-lp equivalence-lp-rtl equivalence-lp-rtl-bad check-kit-timing check-kit-timing-bad \
                      power-breakdown power-breakdown-lp power-breakdown-bad
+FAST_RELEASE_CHECKS := equivalence-fast check-kit-timing-fast check-kit-timing-fast-bad power-breakdown-fast
 signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spare-views metal-synth metal-gds metal-views \
-         lp-synth lp-gds lp-views
+         lp-synth lp-gds lp-views fast-synth fast-gds fast-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(RELEASE_CHECKS) EM_SIGNOFF_DIR=build/signoff/cma_top || status=1; \
@@ -119,15 +134,19 @@ signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spa
 	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(LP_KIT_CONFIG) --only timing,goals -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-lp || status=1; \
 	$(MAKE) -k lp-checks $(LP_RELEASE_CHECKS) || status=1; \
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(FAST_KIT_CONFIG) --only timing,goals -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-fast || status=1; \
+	$(MAKE) -k fast-checks $(FAST_RELEASE_CHECKS) || status=1; \
 	exit $$status
 
-# Timing of the five routed levels with the kit's current cell libraries
+# Timing of the six routed levels with the kit's current cell libraries
 signoff-kit-libraries:
 	$(SIGNOFF) run signoff/cma_top.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries
 	$(SIGNOFF) run signoff/cma_top_eco.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-eco
 	$(SIGNOFF) run signoff/cma_top_spare.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-spare
 	$(SIGNOFF) run signoff/cma_top_metal.kit_libraries.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-metal
 	$(SIGNOFF) run $(LP_KIT_CONFIG) --only timing,goals -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-lp
+	$(SIGNOFF) run $(FAST_KIT_CONFIG) --only timing,goals -j $(SIGNOFF_CORES) --out build/signoff/kit-libraries-fast
 
 # Hand-off views of the routed block
 # Each corner's views are written in a session of its own. The text views

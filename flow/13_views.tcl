@@ -72,7 +72,7 @@ foreach clock {clk ring_clk} {
 # which every constraint command prints itself with its objects and numbers
 # resolved, and at_mean_arrival gives this corner's figure.
 proc write_plain_sdc {mode target arrival corner_name} {
-    set source constraints/cma_top.$mode.sdc
+    set source [file rootname [file rootname $::sdc_file]].$mode.sdc
     set sdc [interp create]
     $sdc eval {set ::clock_tree_built 1}
     $sdc eval [list set ::arrival $arrival]

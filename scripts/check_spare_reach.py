@@ -137,10 +137,10 @@ def read_list(path, change=None):
                     continue
                 if words[0] == "group" and len(words) >= 9 and len(words) % 3 == 0:
                     groups[words[1]] = {"centre": (float(words[2]), float(words[3])), "region": words[4],
-                                        "count": int(words[5])}
+                                        "count": int(words[5]), "leaves": []}
                     # Read each clock leaf beside the group, a net with its loads and distance
-                    for loads, reach in zip(words[7::3], words[8::3]):
-                        int(loads), float(reach)
+                    for net, loads, reach in zip(words[6::3], words[7::3], words[8::3]):
+                        groups[words[1]]["leaves"].append((net, int(loads), float(reach)))
                 elif words[0] == "cell" and (len(words) == 6 or len(words) == 7 and words[6] == "used"):
                     listed[words[2]] = (words[1], words[3], (float(words[4]), float(words[5])))
                     if len(words) == 7:
@@ -175,9 +175,14 @@ def distance(a, b):
 
 
 def main():
-    if len(sys.argv) != 4:
-        give_up("usage: check_spare_reach.py LAYOUT.def CELLS.lef SPARES.txt")
-    def_path, lef_path, list_path = sys.argv[1:]
+    args = sys.argv[1:]
+    leaf_reach = None
+    if len(args) == 5 and args[3] == "--leaf-reach":
+        leaf_reach = float(args[4])
+        args = args[:3]
+    if len(args) != 3:
+        give_up("usage: check_spare_reach.py LAYOUT.def CELLS.lef SPARES.txt [--leaf-reach UM]")
+    def_path, lef_path, list_path = args
 
     # Read the inputs
     try:
@@ -371,6 +376,23 @@ def main():
     print(f"worst reach {reach:.1f} um: {name} at ({cells[name][1][0]:.2f}, {cells[name][1][1]:.2f}), nearest group {group}")
     if far:
         fail(f"{far} cells are more than {REACH_UM:g} um from a spare group, the farthest {name} at {reach:.1f} um from {group}")
+
+    # Hold a free-running clk leaf with a load to spare within reach of each group
+    if leaf_reach is not None:
+        print(f"checking that every group has a free-running clk leaf with a load to spare within {leaf_reach:g} um")
+        far_groups = 0
+        for group, entry in sorted(groups.items()):
+            if not entry["leaves"]:
+                fail(f"group {group} lists no free-running clk leaf")
+                continue
+            net, loads, reach = entry["leaves"][0]
+            print(f"group {group}: leaf {net}, {loads} loads, {reach:.1f} um")
+            if loads >= 8:
+                fail(f"the leaf {net} of group {group} has {loads} loads and no load to spare")
+            if reach > leaf_reach:
+                far_groups += 1
+                fail(f"group {group} has its nearest free-running clk leaf {net} {reach:.1f} um away, over {leaf_reach:g} um")
+        print(f"groups farther than {leaf_reach:g} um from such a leaf: {far_groups}")
 
     if faults:
         print(f"spare reach check failed: {len(faults)} faults")

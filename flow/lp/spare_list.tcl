@@ -54,7 +54,8 @@ proc output_of {inst} {
 # is gated. A leaf drives register clock pins alone, not through an odd
 # number of inverters, with fewer than 8 loads, because the fanout limit of 8
 # makes a leaf with 8 loads full. The SRAMs count as sequential cells, so a
-# net to an SRAM clock pin, which runs about 0.9 ns early, is no leaf.
+# net to an SRAM clock pin, which runs about 0.9 ns early, is no leaf. The
+# reserved leaves of release 3.0 (clk_spare_leaf_*) have no load yet.
 set leaves {}
 set queue [list [list $clock_net 0 0]]
 while {[llength $queue]} {
@@ -84,7 +85,8 @@ while {[llength $queue]} {
         incr others
         if {$next ne "NULL"} { lappend queue $next_item }
     }
-    if {$registers && !$others && !$inverted && $registers < $max_fanout} {
+    set reserved [expr {!$registers && !$others && [string match clk_spare_leaf_* [[[$net getFirstOutput] getInst] getName]]}]
+    if {($registers || $reserved) && !$others && !$inverted && $registers < $max_fanout} {
         lassign [[$net getFirstOutput] getAvgXY] found x y
         lappend leaves [list $gated [$net getName] $registers [microns $x] [microns $y]]
     }
@@ -107,7 +109,8 @@ proc nearest_leaf {x y gated} {
 
 # Write the list
 set file [open $list_path w]
-puts $file "# Spare cell groups of cma_top release 2.0, written by flow/lp/spare_list.tcl"
+set release [expr {[info exists ::env(SPARE_RELEASE)] ? $::env(SPARE_RELEASE) : "2.0"}]
+puts $file "# Spare cell groups of cma_top release $release, written by flow/lp/spare_list.tcl"
 puts $file "# group <name> <centre x um> <centre y um> <region> <cells> <free-running leaf net of clk> <its loads> <distance um> <gated leaf net> <its loads> <distance um>"
 puts $file "# cell <group> <instance> <master> <centre x um> <centre y um>"
 set worst {0.0 ""}
