@@ -16,6 +16,7 @@ include metal-bench.mk
 include rail-trace.mk
 include lp-rtl.mk
 include fast-rtl.mk
+include fast-bench.mk
 include lp.mk
 include lp-spare.mk
 include recover.mk

@@ -69,7 +69,7 @@
       "+test=saturation",
       "+test=range",
       "+test=random +seed=1",
-      "+test=wait_long,wait_both,wait_pulse,restart_count,overrun_count,burst,revision,reset_access"
+      "+test=wait_long,wait_both,wait_pulse,restart_count,overrun_count,burst,revision,reset_access,block_settings,restart_phase"
     ]
   },
   "spec": "doc/plan.rst",
