@@ -173,9 +173,11 @@ $(VIEW_DIR)/cma_top_slow_1p08V_125C.spef: $(LAYOUT_DIR)/final.def flow/13_parasi
 
 $(VIEW_DIR)/cma_top_fast_1p32V_m40C.spef: $(VIEW_DIR)/cma_top_slow_1p08V_125C.spef ;
 
-$(VIEW_DIR)/cma_top_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/cma_top_%.spef flow/13_views.tcl $(FLOW_CONSTRAINTS) constraints/cma_top.shift.sdc
+VIEW_SDC ?= $(FLOW_SDC)
+$(VIEW_DIR)/cma_top_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/cma_top_%.spef flow/13_views.tcl \
+                           $(VIEW_SDC) $(VIEW_SDC:.func.sdc=.ports.sdc) $(VIEW_SDC:.func.sdc=.shift.sdc)
 	@echo "writing the $* views"
-	@FLOW_DIR=$(LAYOUT_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) VIEW_GOAL="$(VIEW_GOAL)" $(call run_layout,flow/13_views.tcl,$(VIEW_DIR)/$*.log)
+	@FLOW_DIR=$(LAYOUT_DIR) FLOW_SDC=$(VIEW_SDC) VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) VIEW_GOAL="$(VIEW_GOAL)" $(call run_layout,flow/13_views.tcl,$(VIEW_DIR)/$*.log)
 
 # Renew the committed text views from the built ones
 COMMITTED_VIEWS ?= views

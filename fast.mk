@@ -99,7 +99,7 @@ $(FAST_SPARE_LIST): $(FAST_FINAL_DIR)/final.odb flow/lp/spare_list.tcl
 # Views, checks and figures of release 3.0
 FAST_SIGNOFF_DIR ?= build/signoff/cma_top_fast
 FAST_VARS = LAYOUT_DIR=$(FAST_FINAL_DIR) VIEW_DIR=$(FAST_DIR)/views COMMITTED_VIEWS=views-fast VIEW_GOAL="make fast-views" \
-            FLOW_SDC=$(FAST_SDC) FLOW_CONSTRAINTS="$(FAST_CONSTRAINTS)" \
+            VIEW_SDC=$(FAST_SDC) \
             CHECK_DIR=$(FAST_DIR)/checks CHECK_STAGE=final EM_SIGNOFF_DIR=$(FAST_SIGNOFF_DIR) \
             FIGURES_SIGNOFF=$(FAST_SIGNOFF_DIR) CHECK_RTL="$(FAST_RTL_SOURCES)" SCAN_REPORT=$(FAST_FLOW_DIR)/scan_chains.txt \
             CHECK_FLOORPLAN="CHECK_DEF=$(FAST_FINAL_DIR)/final.def CHECK_START_DEF=$(FAST_FLOW_DIR)/3_scan_swap.def CHECK_KEPT_CORE=3223361.4336 \
@@ -119,10 +119,15 @@ fast-views-update: fast-views
 	@$(MAKE) --no-print-directory views-update $(FAST_VARS)
 	@cp $(FAST_DIR)/views/cma_top_spares.txt views-fast/
 
+# The trunk's spacing case runs on release 2.0 (make lp-checks), whose
+# trunk has a signal wire close enough beside it to move.
 fast-checks: $(FAST_SRC)/applied $(FAST_SPARE_LIST)
-	@$(MAKE) --no-print-directory -k $(FAST_CHECKS) check-clock-trunk-bad check-clock-trunk-gate-bad check-clock-trunk-narrow-bad \
-	  check-clock-trunk-spacing-bad $(FAST_VARS)
-	@$(MAKE) --no-print-directory -k check-gate-spread check-gate-spread-lp check-fast-spare-reach check-fast-spare-reach-bad
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(FAST_CHECKS) check-clock-trunk-bad check-clock-trunk-gate-bad check-clock-trunk-narrow-bad \
+	  $(FAST_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k check-gate-spread check-gate-spread-lp check-fast-spare-reach check-fast-spare-reach-bad \
+	  fast-bench check-fast-bench-bad || status=1; \
+	exit $$status
 
 # Every clock gate copy within 200 um of each of its registers, and release
 # 2.0, whose gates were not cloned, as the input that must fail

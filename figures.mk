@@ -25,7 +25,7 @@ figures_lefs := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 
 # Inputs of a corner: $(call corner_inputs,corner)
 corner_inputs = FIGURES_CORNER_NAME=$(corner_name_$(1)) FIGURES_LIBS="$(corner_libs_$(1))" \
-  FIGURES_SDC=$(FLOW_SDC) FIGURES_SPEF=$(VIEW_DIR)/cma_top_$(corner_name_$(1)).spef \
+  FIGURES_SDC=$(VIEW_SDC) FIGURES_SPEF=$(VIEW_DIR)/cma_top_$(corner_name_$(1)).spef \
   FIGURES_SIGNOFF_REPORT=$(FIGURES_SIGNOFF)/report.json
 
 # Run a figure script, printing its progress: $(call run_figures,command,name)

@@ -15,10 +15,19 @@ read_spef $spef
 puts "read $::env(FIGURES_DB) at $corner_name with $spef"
 
 # Collect the drivers of the clock network
+# A driver without a load, such as a reserved spare leaf, has no wire to
+# annotate and is counted apart.
 proc plain {object} { string map {\\ {}} [get_full_name $object] }
 set clock_drivers {}
+set unloaded 0
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-    if {[llength [get_property $pin clocks]]} { dict set clock_drivers [plain $pin] 1 }
+    if {![llength [get_property $pin clocks]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr unloaded
+        continue
+    }
+    dict set clock_drivers [plain $pin] 1
 }
 foreach name $clock_names {
     set clock [get_clocks -quiet $name]
@@ -29,7 +38,7 @@ foreach name $clock_names {
     if {![get_property $clock is_propagated]} { fail "clock $name is not propagated" }
     foreach source [get_property $clock sources] { dict set clock_drivers [plain $source] 1 }
 }
-puts "clock network: [dict size $clock_drivers] nets"
+puts "clock network: [dict size $clock_drivers] nets, and $unloaded drivers without a load"
 
 # Check that the SPEF annotates every clock net
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

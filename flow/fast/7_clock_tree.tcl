@@ -486,7 +486,7 @@ dict for {group centre} $spare_groups {
         $buffer setLocation $centre_x $centre_y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $branch
-        set nearest [odb::dbNet_create $block clk_spare_leaf_$group]
+        set nearest [odb::dbNet_create $block clk_spare_leaf_${group}_out]
         $nearest setSigType CLOCK
         [$buffer findITerm X] connect $nearest
         lappend leaves $nearest
