@@ -580,3 +580,103 @@ about 7,200 sinks under a fanout limit of 8 need five levels.
        their comparison with release 1.3 is reported.
      - ``make check-em``, ``make check-rail-pieces`` and the sign-off's
        ``ir`` check at ``cma_top_lp``
+
+Review of change 5
+------------------
+
+Release 3.0 is the release 2.0 function at 6.25 ns, laid out anew in the
+footprint of release 2.0. The change was read against the requirements, the
+specification's slot schedule and restart rules, the SRAM data sheet and
+Liberty, the port budgets, the power window and the spare rules, together
+with the review of release 2.0's layout. The shortfall of release 2.0 at
+6.25 ns is about 0.58 ns with the sign-off's libraries and 0.87 ns with the
+guard band on the kit's current ones, the block keeps 2.95 ns of the input
+budget and 2.65 ns of the output budget, and the SRAM read path keeps about
+1.2 ns with the 0.9 ns clock lead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 44
+     - Restart at a deeper pipeline (finding 34). At L = 2 each stage writes
+       its last residual at least 2 cycles later, so stage 3 goes idle at
+       least 6 cycles later. Where release 2.0's stage 3 goes idle 1 to 6
+       cycles before a strobe, a deeper release starts the new block one
+       slot later, and a rule that its outputs equal release 2.0's sample for
+       sample fails on a correct design.
+     - High
+     - The timing table gives no reason for the two-stage multiplier
+       (run speed-01), so release 3.0 keeps L = 1 and the restart and
+       setting rules of release 2.0, which the specification states for
+       this grade (160 MHz speed grade, Function and schedule). Outputs are
+       checked against the model, not against release 2.0's streams.
+     - The ``restart_phase`` run of the release 3.0 testbench, against the
+       model
+   * - 45
+     - SRAM access estimate (finding 35). The shared figure of 0.159 mW per
+       macro is derived at 137.5 MHz, and at 160 MHz the same access rate
+       draws 0.196 mW, so the peak and the currents that IR and EM scale by
+       1.25 would be understated by about 0.3 mW.
+     - Low
+     - ``signoff/cma_top_fast.toml`` carries 0.186 mW per macro, and the
+       137.5 MHz figure stays with the earlier levels' settings
+       (``signoff/cma_top.common.toml``).
+     - ``make sram-power`` at ``cma_top_fast``
+   * - 46
+     - Weight fanout (finding 36). Each PE already holds its own weights and
+       broadcast registers, so registering the weight operands again would
+       add an adapt cycle that no equivalence proof covers.
+     - Low
+     - No operand select path misses at 6.25 ns, so the select is left as
+       it is and no cycle is added.
+     - Timing table by path group (runs speed-01 and fast-04); the
+       assertion in ``pe``
+   * - 47
+     - Clocked spare flip-flops (finding 37). Clocking the spares from the
+       tree puts 130 to 160 unscanned sinks on it and breaks release 1.2's
+       rule that every spare input is tied.
+     - Low
+     - The clock tree stage reserves a free-running leaf with no load at
+       each spare group that has none within 180 um. The spares stay
+       unclocked and tied.
+     - ``make check-fast-spare-reach`` with the leaf distance of every group,
+       and ``make check-fast-spare-reach-bad`` on release 2.0's list
+   * - 48
+     - Trunk spacing. The specification asks for double width and spacing on
+       the trunk, but the trunk check measured width alone, and the sign-off
+       holds a net with a rule to the LEF spacing.
+     - Medium
+     - The trunk check measures each trunk piece's clearance to the nearest
+       shape of another net on its layer against the rule's spacing.
+       Releases 1.0 to 1.3 miss on 20 pieces of 7 gate-input nets (0.215 um
+       at worst), listed as ``clock_trunk_spacing``, since they are not
+       routed again. Releases 2.0 and 3.0 keep 0.420 um.
+     - ``make check-clock-trunk`` at every level, ``make
+       check-clock-trunk-spacing-bad`` (a signal wire 0.300 um from
+       ``clk_trunk``)
+   * - 49
+     - Settings held by a stage (survivor 93). No run changed the settings
+       while a stage held a block, so inverting the enable of stage 3's tag
+       gate left every output unchanged.
+     - Medium
+     - The ``block_settings`` run changes the settings at every block of a
+       sustained stream and checks each block against the model with its
+       own settings.
+     - ``make check-fast-bench-bad`` (the run fails with mutant 93 planted
+       in release 2.0's RTL), mutants at ``cma_top_fast``
+   * - 50
+     - A comment of release 2.0's clock tree stage said that placement keeps
+       a gate's registers together, which the stage's own log contradicts
+       (13 gates, up to 747 um).
+     - Low
+     - The comment is corrected. The stage's database is unchanged, so the
+       release 2.0 sums still rebuild. Release 3.0 clones such gates.
+     - Rebuilt views at ``cma_top_lp``; ``make check-gate-spread`` at
+       ``cma_top_fast``, which fails release 2.0's layout (34 gates with a
+       register over 200 um)

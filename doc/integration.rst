@@ -11,8 +11,8 @@ and their behaviour are specified in the bilbao-cma interface.
 Releases
 --------
 
-Five releases of the block are built from this repository, and ``make
-signoff`` signs off all five. Release 1.0 (sign-off level ``cma_top``) is
+Six releases of the block are built from this repository, and ``make
+signoff`` signs off all six. Release 1.0 (sign-off level ``cma_top``) is
 the design as frozen. Release 1.1 (level ``cma_top_eco``) is release 1.0 with
 one change, made as an ECO on its routed database: every output value lies in
 -2047 to +2047 in functional mode (bilbao-cma interface, Outputs). Release
@@ -26,8 +26,11 @@ overrun discards at stage 1, and status bits 23:20 carry the read-only field
 specification, Metal-only change). Release 2.0 (level ``cma_top_lp``) has the
 function of release 1.3 in a new implementation that draws less power, in
 the footprint of release 1.3 (Release 2.0 on a chip that used release 1.3,
-below). Use release 2.0 for a new chip. The table gives what changes for the
-chip between the five.
+below). Release 3.0 (level ``cma_top_fast``) is the function of release 2.0
+laid out anew for a 160 MHz core clock, in the footprint of release 2.0
+(Release 3.0 on a chip that used release 2.0, below). Use release 3.0 for a
+chip whose slot runs the core clock at 160 MHz and release 2.0 for one at
+137.5 MHz. The table gives what changes for the chip between the six.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +41,11 @@ chip between the five.
      - Release 1.2
      - Release 1.3
      - Release 2.0
+     - Release 3.0
    * - Output values in functional mode
      - -2048 to +2047
      - -2047 to +2047
+     - as release 1.1
      - as release 1.1
      - as release 1.1
      - as release 1.1
@@ -51,10 +56,12 @@ chip between the five.
      - as release 1.0
      - only the strobes of blocks that an overrun discards at stage 1
      - as release 1.3
+     - as release 1.3
    * - Status bits 23:20 (``revision``)
      - 0
      - 0
      - 0
+     - 4'd1
      - 4'd1
      - 4'd1
    * - Committed views
@@ -64,12 +71,14 @@ chip between the five.
      - ``views-metal/``, with the spare list marking the used spare and tie
        pins
      - ``views-lp/``, with a spare list of its own
+     - ``views-fast/``, with a spare list of its own that names the reserved leaves
    * - Build outputs (GDS, DEF, netlist, SPEF)
      - ``make views``, into ``build/views/``
      - ``make eco-views``, into ``build/eco/views/``
      - ``make spare-views``, into ``build/spare/views/``
      - ``make metal-views``, into ``build/metal/views/``
      - ``make lp-views``, into ``build/lp/views/``
+     - ``make fast-views``, into ``build/fast/views/``
    * - Outline, pins, pin order, supply pins, grid
      - as placed
      - unchanged (the abstract differs in its header line only, and the pin
@@ -79,6 +88,7 @@ chip between the five.
      - outline, pins, pin order and supply pins of release 1.3; the abstract
        differs from that of release 1.3 in its header line and in the antenna figures of the pins (ANTENNADIFFAREA, ANTENNAGATEAREA, ANTENNAPARTIALMETALAREA and the antenna ratios), which follow the new cells at the ports; the grid below TopMetal1 built anew by the script
        of release 1.0
+     - outline, pins, pin order and supply pins of release 2.0; the abstract differs from that of release 2.0 in its header line and in the antenna figures of the pins
    * - Cells
      - as routed
      - 70 cells added beside the output registers, none moved or removed;
@@ -90,11 +100,13 @@ chip between the five.
      - every cell placed and routed anew: 48,718 cells, of them
        1,300 spare and tie cells in 80 groups;
        enable registers behind clock gates
+     - every cell placed and routed anew: 51,645 cells, of them 1,300 spare and tie cells in 80 groups; 202 copies of the 126 clock gates
    * - Masks made again
      - all
      - all
      - all
      - the nine below, metal and via layers only
+     - all
      - all
    * - Scan chains
      - 8 on ``clk``, 1 on ``ring_clk``
@@ -103,24 +115,28 @@ chip between the five.
      - unchanged (the same file)
      - 8 on ``clk``, 1 on ``ring_clk``, stitched anew; the spare flip-flops
        are on no chain
+     - 8 on ``clk``, 1 on ``ring_clk``, stitched anew; the spare flip-flops are on no chain
    * - Clock arrival in the plain SDC
      - 1.9239 to 2.1264 ns at the slow corner
      - 0.1 ps later
      - 0.2 ps later than release 1.1
      - 0.1 ps later than release 1.2 at the early edge
      - 1.7690 to 1.9552 at the slow corner
+     - 1.6516 to 1.8255 at the slow corner
    * - Worst output setup slack in the models (slow, fast)
      - +1.250 ns, +2.671 ns
      - +1.276 ns, +2.680 ns
      - +1.276 ns, +2.679 ns
      - +1.277 ns, +2.679 ns
      - +2.543 ns, +3.070 ns
+     - +0.906 ns, +1.884 ns
    * - Worst output hold slack in the models (slow, fast)
      - +0.367 ns, +0.098 ns
      - +0.369 ns, +0.100 ns
      - +0.369 ns, +0.100 ns
      - +0.369 ns, +0.100 ns
      - +0.286 ns, +0.090 ns
+     - +0.502 ns, +0.153 ns
 
 The input and ring port figures of the first three models agree within 1.3
 ps, and those of releases 1.1 and 1.2 within 0.2 ps. The views of release
@@ -353,17 +369,182 @@ To move a chip from release 1.3 to release 2.0:
    for one more sink, and the farthest lies 588.9 um from its
    group's centre, against 486 um in releases 1.2 and 1.3.
 
+Release 3.0 on a chip that used release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is the 160 MHz grade of release 2.0 and fits the same slot. Its
+ports, pins, pin order, outline and TopMetal1 straps are those of release
+2.0, which the sign-off's frozen check holds to the routed release 2.0 (0
+changes in each of the 5 kept items). The function and ``revision`` are those
+of release 2.0, so software needs no change, and the block takes one sample
+every 72 cycles of ``clk``, 2.22 Msps per branch at 6.25 ns. Every mask of
+the block is made again. Its peak power in the workload at 160 MHz is
+53.41 mW against 44.18 mW at 137.5 MHz.
+
+The port budgets are the neighbours' delays and stay 3.3 ns at the inputs
+and 3.6 ns at the outputs, so the block keeps less of the period for itself.
+
+.. list-table:: Port budgets inside the block
+   :header-rows: 1
+
+   * - Ports
+     - Budget at the port
+     - Left inside the block at 160 MHz
+     - At 137.5 MHz
+   * - ``in_strobe``, ``in_sample``
+     - 3.3 ns input delay
+     - 2.95 ns
+     - 3.97 ns
+   * - ``cap*``, ``res_*``
+     - 3.6 ns output delay
+     - 2.65 ns
+     - 3.67 ns
+   * - ``ring_*``
+     - 20 ns on ``ring_clk`` (50 ns)
+     - 30 ns
+     - 30 ns
+   * - ``scan_in``, ``scan_out`` of the ``clk`` chains
+     - 2.0 ns
+     - 4.25 ns in functional mode
+     - 5.27 ns
+
+.. list-table:: Views of release 3.0 that differ from release 2.0
+   :header-rows: 1
+
+   * - View
+     - File of release 3.0
+     - Change
+   * - Scan-inserted netlist
+     - ``build/fast/views/cma_top.v``
+     - New throughout: synthesized at 6.25 ns, a new clock tree with 202
+       copies of the 126 clock gates, 23 reserved spare leaves and new
+       hold buffers
+   * - Scan chains
+     - ``views-fast/cma_top_scan.txt``
+     - The same nine chains on the same ports and clocks, stitched anew
+   * - Parasitics, routed DEF and layout
+     - ``build/fast/views/``
+     - New on every layer below TopMetal1
+   * - Abstract
+     - ``views-fast/cma_top.lef``
+     - Differs from that of release 2.0 in its header line and the antenna
+       figures of the pins
+   * - Timing models
+     - ``views-fast/cma_top_slow_1p08V_125C.lib``,
+       ``views-fast/cma_top_fast_1p32V_m40C.lib``
+     - New arcs and insertion delay, for ``clk`` at 6.25 ns
+   * - Constraints of each mode and corner
+     - ``views-fast/cma_top_func_<corner>.sdc``,
+       ``views-fast/cma_top_shift_<corner>.sdc``
+     - ``clk`` at 6.25 ns in functional mode, the reset and crossing bounds
+       at 6.0 ns, and new port delays for the new clock arrival
+   * - Spare list
+     - ``views-fast/cma_top_spares.txt``
+     - New groups, cells and tie nets, and for 23 groups a reserved leaf
+       (``clk_spare_leaf_<group>_out``) without a load
+
+.. list-table:: Clock insertion delay from the clock port (ns), release 2.0 against release 3.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - ``clk`` arrival in the plain SDC, slow corner, early to late
+     - 1.7690 to 1.9552
+     - 1.6516 to 1.8255
+   * - ``clk`` arrival in the plain SDC, fast corner, early to late
+     - 0.7739 to 0.8553
+     - 0.7227 to 0.7988
+   * - ``clk`` registers, slow corner: min, max, mean
+     - 1.455, 2.038, 1.864
+     - 1.403, 1.988, 1.740
+   * - ``clk`` registers, fast corner: min, max, mean
+     - 0.652, 0.891, 0.815
+     - 0.612, 0.876, 0.761
+   * - ``clk`` global skew, slow and fast
+     - 0.583, 0.239
+     - 0.584, 0.265
+   * - ``clk`` port register skew, slow and fast
+     - 0.450, 0.161
+     - 0.498, 0.189
+   * - SRAM clock pins, slow corner: min, max
+     - 0.841, 1.034
+     - 0.795, 1.300
+   * - ``ring_clk`` arrival in the plain SDC, slow corner, early to late
+     - 1.4500 to 1.6027
+     - 1.2395 to 1.3700
+
+.. list-table:: Supply current of each tap at peak (mA), releases 2.0 and 3.0
+   :header-rows: 1
+
+   * - Tap (VDD x, VSS x in um)
+     - VDD, release 2.0
+     - VDD, release 3.0
+     - VSS, release 2.0
+     - VSS, release 3.0
+   * - 1 (240.08, 290.08)
+     - 5.867
+     - 7.633
+     - 6.092
+     - 8.102
+   * - 2 (640.08, 690.08)
+     - 8.032
+     - 9.712
+     - 8.135
+     - 9.721
+   * - 3 (1,140.08, 1,090.08)
+     - 8.027
+     - 9.504
+     - 7.640
+     - 9.008
+   * - 4 (1,540.08, 1,490.08)
+     - 7.601
+     - 9.011
+     - 7.555
+     - 8.922
+   * - 5 (1,940.08, 1,890.08)
+     - 7.287
+     - 8.647
+     - 7.391
+     - 8.754
+   * - Net
+     - 36.814
+     - 44.507
+     - 36.813
+     - 44.507
+
+The figures of release 3.0 are from ``make fast-checks`` on run fastdev-3.
+
+To move a chip from release 2.0 to release 3.0:
+
+#. Run the chip's core clock at 6.25 ns and time the top with the models and
+   constraints of ``views-fast/``. The neighbours keep their 3.3 ns and
+   3.6 ns, which leave the block 2.95 ns and 2.65 ns.
+#. Replace the block's GDS, netlist, abstract, timing models and SDC, make
+   every mask of the block again, and run the chip's DRC and LVS again.
+#. Balance the chip's ``clk`` to the block again. The mean register arrival
+   at the slow corner moves from 1.864 ns to 1.740 ns.
+#. Regenerate the scan patterns from ``views-fast/cma_top_scan.txt``.
+#. Run the chip's own IR drop and current density checks of its TopMetal2
+   and TopVia2 again with the tap currents above, 21% higher than release
+   2.0's.
+#. Take ``views-fast/cma_top_spares.txt`` as the spare list. A later
+   metal-only change clocks a spare flip-flop from the leaf that it names,
+   which for every group lies within 142.6 um of the group's centre.
+
 Views
 -----
 
 Each release commits its text views in a folder of its own, with the same
 file names: release 1.0 under ``views/``, release 1.1 under ``views-eco/``,
-release 1.2 under ``views-spare/``, release 1.3 under ``views-metal/`` and
-release 2.0 under ``views-lp/``. The paths below are those of release 2.0.
-``make lp-views`` writes them again from the routed database into
-``build/lp/views/``, with the layout, the netlist and the parasitics, and
-``make lp-views-update`` copies the text views and the spare list back into
-``views-lp/``. The goals of the earlier releases are in the Releases table.
+release 1.2 under ``views-spare/``, release 1.3 under ``views-metal/``,
+release 2.0 under ``views-lp/`` and release 3.0 under ``views-fast/``. The
+paths below are those of release 2.0. ``make lp-views`` writes them again
+from the routed database into ``build/lp/views/``, with the layout, the
+netlist and the parasitics, and ``make lp-views-update`` copies the text
+views and the spare list back into ``views-lp/``. For release 3.0 the goals
+are ``make fast-views`` and ``make fast-views-update``, into
+``build/fast/views/`` and ``views-fast/``. The goals of the earlier releases are in the Releases table.
 The sign-off proves that each committed text view equals the one that the
 release build wrote (its ``rebuilt`` check, with Liberty figures allowed to
 differ by 1% or 0.5 ps).

@@ -1282,3 +1282,152 @@ estimate.
 The gating saved more than the breakdown's estimate because the leaf buffers
 and wires behind a closed gate stop too, which the estimate left out, and
 because the replanned tree then drives fewer free-running sinks.
+
+160 MHz speed grade
+-------------------
+
+Release 3.0 is the release 2.0 function at a 6.25 ns core clock, laid out
+anew in the footprint of release 2.0. At 72 cycles per sample it processes
+2.22 Msps per branch, against 1.91 Msps at 137.5 MHz. Every other target of
+the specification stands, and the 137.5 MHz releases stay as they are. You
+choose one grade for the chip's slot.
+
+Targets
+~~~~~~~
+
+The port budgets are the neighbours' own delays, so they stay in
+nanoseconds, and the block keeps less of the period for its own logic::
+
+   input:   6.25 - 3.3 = 2.95 ns   (3.97 ns at 137.5 MHz)
+   output:  6.25 - 3.6 = 2.65 ns   (3.67 ns at 137.5 MHz)
+
+The reset wire bound and the crossing bound of the configuration and status
+words are one core period less 0.25 ns, as at 137.5 MHz (7.0 ns of 7.272),
+so 6.0 ns. Scan shift and ``ring_clk`` stay at 50 ns.
+
+Setup must be met at the slow corner with the sign-off's libraries, and keep
++0.10 ns with the kit's current libraries. Release 2.0 keeps +0.446 ns and
++0.255 ns at 7.272 ns. Shortening the period by 1.022 ns leaves the same paths
+about 0.58 ns and 0.77 ns short, and the guard band makes the second 0.87 ns.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 timed at 6.25 ns (run speed-01) misses on 1,224 ends with the
+sign-off's libraries (-0.576 ns) and 1,470 with the kit's (-0.767 ns). Six
+groups miss: accumulate and saturate, weight update, the multiplier, CMA
+error, control with the clock gate enables, and the reset release. No
+operand select, SRAM read or write, tap line, port or crossing path misses.
+In the worst path of each datapath group the capture clock arrives 0.17 to
+0.31 ns before the launch clock, because a gated branch arrives early, and
+in the reset release 1.06 ns before it.
+
+Measures ranked by slack recovered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Synthesis and repair at the new period. Release 2.0's cells were sized
+   down to its recovery's 0.15 ns guard band at 7.272 ns, so every logic
+   group gains from synthesis and repair aimed at 6.25 ns. The synthesis
+   estimate of 0.88 ns faster logic, of which placement usually keeps about
+   a third, gives 0.3 ns, and repair the rest of the shortfall.
+2. Clock gate cloning and delay of early gated branches. The skew in the
+   worst paths, 0.17 to 0.31 ns, is the most that this gives a datapath
+   group, and 1.06 ns the reset release. A gate whose registers lie more than
+   180 um from their centre is cloned, one copy for each group of registers
+   within 180 um, and each copy keeps the gate's clock, enable and
+   ``scan_en``, so every copy is held open in shift mode. A copy whose
+   registers take the clock more than 0.05 ns ahead of its band's free-running
+   registers gets a small buffer ahead of its clock pin for every 0.1 ns, and
+   each band is delayed to the latest for every 0.2 ns.
+3. Two-stage multiplier (L = 2). It would repair the multiplier group alone
+   (-0.389 ns and -0.715 ns), is allowed by the adapt slot (40 of 44 cycles)
+   and changes cycle timing. It is taken only if measures 1 and 2 leave the
+   multiplier short.
+4. Operand select and SRAM paths. No end misses, so neither is restructured,
+   and the SRAM clock lead stays 0.9 ns.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead is bounded by the read path on one side and the macro's input hold
+on the other. A read takes the macro's 5.32 ns clock-to-output at the slow
+corner, 5.59 ns with the late derate, and the capture register's setup and
+the 0.22 ns uncertainty take about 0.4 ns more::
+
+   read wire without lead:  6.25 - 5.59 - 0.40 = 0.26 ns
+   read wire with lead:     0.26 + 0.90 = 1.16 ns
+
+``A_DIN`` and ``A_ADDR`` hold for 1.08 to 1.25 ns after the macro's clock.
+The lead covers all but 0.35 ns of that, which the launching register's
+clock-to-output and hold buffers give. The write paths keep about 4.7 ns,
+so the lead of 0.9 ns is set by the read window and the input hold, as at
+137.5 MHz.
+
+Spare leaves
+~~~~~~~~~~~~
+
+A later metal-only change clocks a spare flip-flop from a free-running
+``clk`` leaf with a load to spare. Where no such leaf lies within 180 um of
+a spare group, the clock tree stage places a small buffer at the group's
+centre on the nearest net of the free-running tree with a load to spare, and
+leaves its output (``clk_spare_leaf_<group>_out``) without a load. The spare
+flip-flops stay unclocked, with every input tied. The buffer is sized so that
+a spare on it meets 0.2 ns of slew at the slow corner.
+
+Function and schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 is kept, with L = 1, so the slot schedule, the adapt
+and apply tables, the canceller recurrence (new coefficient by cycle 22) and
+the assertion in ``pe`` stand as written, and so do the restart and
+setting rules of release 2.0. Stage 3 goes idle 2 cycles after its last
+``res_valid``, and the restart ends 2 cycles later. A strobe 1 cycle after
+stage 3's idle point is still discarded, and the first strobe 2 or more
+cycles after it starts the restart's first block. A new setting or stage
+enable takes effect with the first block whose first sample is accepted after
+the transfer, for all stages at that block's boundary. The testbench runs at
+6.25 ns with 72 cycles per sample. Its release 3.0 runs add a change of
+settings at every block of a sustained stream (``block_settings``) and six
+restarts whose stage 3 idle point falls 1 to 6 cycles before a strobe
+(``restart_phase``), each checked against the model.
+
+Power
+~~~~~
+
+The workload's power window is given in cycles, so it follows the clock. The
+SRAM access estimate is re-derived at 160 MHz from the data sheet's 55.14 pJ
+an access and the worst macro's access rate of 2.223%::
+
+   55.14 pJ x 0.02223 x 160 MHz = 0.196 mW, less the 0.010 mW in the analysis = 0.186 mW
+
+Release 2.0's 44.18 mW scales to 51.4 mW at 160 MHz before the repair and the
+hold buffers, within the 61.0 mW ceiling.
+
+Estimate and result
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimate
+     - Measured
+   * - Synthesis at 6.25 ns
+     - about 0.3 ns on every logic group
+     - 0.27 ns at global placement (-0.666 ns against -0.933 ns for release
+       2.0's netlist at 6.25 ns)
+   * - Synthesis, repair and the clock measures together
+     - at least 0.77 ns with the kit's libraries, 0.87 ns with the guard band
+     - 0.994 ns with the kit's libraries (-0.767 to +0.227 ns) and 0.880 ns
+       with the sign-off's (-0.576 to +0.304 ns), run fast-04
+   * - Gate cloning and branch delay
+     - up to 0.31 ns on a datapath group, 1.06 ns on the reset release
+     - skew in the worst datapath paths 0.06 to 0.29 ns after, little
+       changed; reset release -0.143 ns, which now has +1.143 ns
+   * - Two-stage multiplier
+     - 0.39 to 0.72 ns on the multiplier group
+     - not taken; the multiplier group keeps +0.498 ns and +0.249 ns
+   * - Hold at the fast corner
+     - met with the flow's 0.02 ns margin, as in release 2.0
+     - missed by 18 ps with the kit's libraries (run fast-01); a hold ECO
+       with a 0.10 ns margin gives +0.082 and +0.058 ns

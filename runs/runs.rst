@@ -569,3 +569,84 @@ the macros.
      - 0
      - 872,458
      - ``release-2.0.rst``
+   * - speed-01
+     - a3efa34
+     - Routed release 2.0 (DEF deff2bfd...) timed by the sign-off at
+       6.25 ns, ``--only timing``; setup ends sorted by path group with
+       ``scripts/timing_groups.tcl``: 1,224 ends missed, six groups
+     - -0.576 at sign-off, -0.767 with the kit's current libraries
+     - -311.7
+     - 
+     - 
+     - 
+     - 872,458
+     - ``speed-01.rst``
+   * - fast-01
+     - 7213af3
+     - Release 3.0 to GDS at 6.25 ns: 30 gates cloned into 202 copies, 14
+       delay buffers, 23 reserved spare leaves; ``--only timing`` on
+       ``cma_top_fast`` and its kit-library configuration
+     - +0.307 at sign-off, +0.221 kit
+     - 0
+     - +0.010 at sign-off, -0.018 kit (3 scan links from stage 2 to 3)
+     - 1 track at global route
+     - 0
+     - 
+     - ``speed-01.rst``
+   * - fast-02
+     - 7213af3
+     - As fast-01 with the bands delayed to the nearest 0.2 ns
+     - +0.304, +0.220 kit
+     - 0
+     - +0.018, -0.007 kit (9 paths into ``u_stage3.u_bank_ctrl.din``)
+     - 
+     - 0
+     - 
+     - ``speed-01.rst``
+   * - fast-03
+     - 7213af3
+     - As fast-02 with a hold ECO of 0.06 ns after the supply-via stage
+     - +0.304, +0.228 kit
+     - 0
+     - +0.035, +0.007 kit
+     - 
+     - 0
+     - 
+     - ``speed-01.rst``
+   * - fast-04
+     - 7213af3
+     - Hold ECO margin 0.10 ns, 369 cells; the layout that release 3.0
+       keeps (GDS c4e41074...)
+     - +0.304, +0.227 kit
+     - 0
+     - +0.082, +0.058 kit
+     - 
+     - 0
+     - 904,776
+     - ``speed-01.rst``
+   * - antenna-3.0
+     - cb80b65
+     - The kit's own KLayout antenna deck and the stricter copy, each once on
+       the GDS of run fast-04 (sum c4e41074...): 0 markers in 31 categories
+       each, in 15.2 and 13.5 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - fastdev-2
+     - 7213af3
+     - Whole sign-off of ``cma_top_fast`` on the layout of run fast-04 but
+       for the testbench, coverage, mutants and gate simulation: every group
+       run passed but goals, which lacked the bench's figures; then ``make
+       fast-checks`` on it, all passed after the clock figures learned to
+       count unloaded drivers apart (00933b7)
+     - +0.304 at sign-off
+     - 0
+     - +0.082 at sign-off
+     - 0
+     - 0
+     - 904,776
+     - ``speed-01.rst``
