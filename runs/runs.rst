@@ -8,7 +8,7 @@ of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
 itself (``signoff run ... --record``), from run record-1.1 for ``cma_top``
 and ``cma_top_eco``, from run record-1.2 for ``cma_top_spare`` and from run
-record-1.3 for ``cma_top_metal`` and from run lp-05 for ``cma_top_lp``, and
+record-1.3 for ``cma_top_metal``, from run lp-05 for ``cma_top_lp`` and from run fastrec for ``cma_top_fast``, and
 ``em-ir.txt`` and ``rail-model.txt`` by the checks of run release-1.3 at
 ``cma_top_metal``. Where a row gives two to five figures, they are those of
 ``cma_top``, ``cma_top_eco``, ``cma_top_spare``, ``cma_top_metal`` and
@@ -650,3 +650,28 @@ the macros.
      - 0
      - 904,776
      - ``speed-01.rst``
+   * - fastdev-3
+     - cb80b65
+     - Whole sign-off of ``cma_top_fast`` on the layout of run fast-04: 31
+       checks passed, mutants 96.7% and 75% (survivors 30, 93, 94, 104,
+       105, 110), 53.41 mW; record failed, since ``signoff.csv`` had no row
+       for the level
+     - +0.304 at sign-off
+     - 0
+     - +0.082 at sign-off
+     - 0
+     - 0
+     - 904,776
+     - ``speed-01.rst``
+   * - fastrec
+     - cb80b65
+     - ``--only bench,size,placement,routing,timing,power --record`` on the
+       same build: the 18 figures of ``cma_top_fast`` written to
+       ``signoff.csv``
+     - +0.304 at sign-off
+     - 0
+     - +0.082 at sign-off
+     - 
+     - 
+     - 904,776
+     - 

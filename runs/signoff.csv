@@ -35,6 +35,24 @@ cma_top_eco,setup_slack_ns,0.647769
 cma_top_eco,synth_cells,45909
 cma_top_eco,timed_endpoints,36813
 cma_top_eco,wire_length_um,3.47269e+06
+cma_top_fast,bench_cycles_per_sample,72
+cma_top_fast,bench_latency_margin_cycles,3045
+cma_top_fast,bench_latency_margin_n64_cycles,741
+cma_top_fast,bench_power_from_ns,409497
+cma_top_fast,bench_power_to_ns,985496
+cma_top_fast,cell_area_um2,904776
+cma_top_fast,core_area_um2,3.22336e+06
+cma_top_fast,die_area_um2,3.44411e+06
+cma_top_fast,excepted_endpoints,6698
+cma_top_fast,exceptions,10
+cma_top_fast,hold_slack_ns,0.082237
+cma_top_fast,max_delays_ns,56
+cma_top_fast,period_ns,6.25
+cma_top_fast,power_mw,53.4084
+cma_top_fast,setup_slack_ns,0.303623
+cma_top_fast,synth_cells,41846
+cma_top_fast,timed_endpoints,37161
+cma_top_fast,wire_length_um,3.32422e+06
 cma_top_lp,bench_cycles_per_sample,72
 cma_top_lp,bench_latency_margin_cycles,3045
 cma_top_lp,bench_latency_margin_n64_cycles,741
