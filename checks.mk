@@ -85,7 +85,7 @@ check-em-bad:
 CHECK_SOURCES = python3 scripts/check_power_sources.py
 .PHONY: check-power-sources check-power-sources-bad
 check-power-sources: $(FLOW_DIR)/2_power_grid.odb
-	@$(CHECK_SOURCES) signoff/cma_top.common.toml $(FLOW_DIR)/power_sources.toml
+	@$(CHECK_SOURCES) signoff/cma_top.shared.toml $(FLOW_DIR)/power_sources.toml
 
 # A tap 20 um off the grid's, which must fail
 check-power-sources-bad: $(FLOW_DIR)/2_power_grid.odb
