@@ -513,7 +513,7 @@ and 3.6 ns at the outputs, so the block keeps less of the period for itself.
      - 36.813
      - 44.507
 
-The figures of release 3.0 are from ``make fast-checks`` on run fastdev-3.
+The figures of release 3.0 are from ``make fast-checks`` in run release-3.0-2.
 
 To move a chip from release 2.0 to release 3.0:
 

@@ -675,3 +675,40 @@ the macros.
      - 
      - 904,776
      - 
+   * - release-3.0
+     - 43b083f
+     - Clean checkout, ``make signoff SIGNOFF_FLAGS=--release``: stopped
+       after 12 minutes at the supply tap check, which read the taps from
+       ``cma_top.common.toml`` (corrected in c24f90a); no sign-off ran
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release-3.0.rst``
+   * - release-3.0-2
+     - c24f90a
+     - The six levels to GDS and views from a clean checkout, whole sign-off
+       of each with ``--release``: SIGNOFF PASS at all six, both kit-library
+       runs with their goals met, every project check passed but ``make
+       equivalence-fast`` (INCONCLUSIVE); the goal exited 2 after 2 h 31 min
+     - +0.643, +0.648, +0.648, +0.648, +0.446, +0.304 at sign-off
+     - 0
+     - +0.059, +0.059, +0.058, +0.058, +0.043, +0.082 at sign-off
+     - 0
+     - 0
+     - 924,083, 924,769, 948,828, 948,828, 872,458, 904,776
+     - ``release-3.0.rst``
+   * - kit-libraries-3.0-2
+     - c24f90a
+     - Timing checks and goals of ``cma_top_lp`` and ``cma_top_fast`` in run
+       release-3.0-2 with the kit's current cell libraries, both goals met
+       at each
+     - +0.255, +0.227 at sign-off
+     - 0
+     - +0.022, +0.058 at sign-off
+     - 0
+     - 0
+     - 872,458, 904,776
+     - ``release-3.0.rst``
