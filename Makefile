@@ -120,7 +120,7 @@ RELEASE_CHECKS := check-em check-rail-pieces check-rail-model check-rail-model-b
                   sram-power sram-power-bad
 LP_RELEASE_CHECKS := equivalence-lp equivalence-lp-rtl equivalence-lp-rtl-bad check-kit-timing check-kit-timing-bad \
                      power-breakdown power-breakdown-lp power-breakdown-bad
-FAST_RELEASE_CHECKS := equivalence-fast check-kit-timing-fast check-kit-timing-fast-bad power-breakdown-fast
+FAST_RELEASE_CHECKS := equivalence-fast equivalence-fast-merge-bad check-kit-timing-fast check-kit-timing-fast-bad power-breakdown-fast
 signoff: gds views check-power-sources eco-gds eco-views eco-synth spare-gds spare-views metal-synth metal-gds metal-views \
          lp-synth lp-gds lp-views fast-synth fast-gds fast-views
 	@status=0; \

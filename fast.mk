@@ -84,10 +84,26 @@ $(FAST_FINAL_DIR)/final.gds: $(FAST_FINAL_DIR)/final.def flow/12_gds.py
 	@tail -1 $(FAST_FINAL_DIR)/12_gds.log
 
 # The release 3.0 netlist against the RTL it implements, with scan held off
-.PHONY: equivalence-fast
+# The proof pairs one latch with each clock gate, so each copy is first
+# checked to take its gate's enable, scan enable and clock through buffers
+# alone, and folded into that gate.
+FAST_MERGED_NETLIST := $(FAST_DIR)/merged/final.v
+$(FAST_MERGED_NETLIST): $(FAST_FINAL_DIR)/final.v scripts/merge_gate_copies.py
+	@mkdir -p $(@D)
+	@python3 scripts/merge_gate_copies.py $< $@
+
+.PHONY: equivalence-fast equivalence-fast-merge-bad
 equivalence-fast: SYN_DIR := $(FAST_SYN_DIR)
-equivalence-fast: $(FAST_FINAL_DIR)/final.v $(FAST_SYN_NETLIST)
+equivalence-fast: $(FAST_MERGED_NETLIST) $(FAST_SYN_NETLIST)
 	$(call run_equivalence,$(FAST_DIR)/equivalence,$<,constants: {scan_en: 0})
+
+# A netlist whose first gate copy takes its scan enable as its enable, which
+# the fold must refuse
+equivalence-fast-merge-bad: $(FAST_FINAL_DIR)/final.v
+	@mkdir -p $(FAST_DIR)/merged/bad
+	@python3 tests/cases/rewire_gate_copy.py $< $(FAST_DIR)/merged/bad/final.v
+	$(call expect_failure,python3 scripts/merge_gate_copies.py $(FAST_DIR)/merged/bad/final.v $(FAST_DIR)/merged/bad/merged.v,\
+	  $(FAST_DIR)/merged/bad/merge.log,GATE of .*_copy1 comes from,fold of a gate copy with another enable)
 
 # Spare list of release 3.0, with the nearest clk leaves of each group
 FAST_SPARE_LIST = $(FAST_FINAL_DIR)/spares.txt
