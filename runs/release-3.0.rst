@@ -205,10 +205,15 @@ IR drop at 1.25 times peak, VDD and VSS           0.368%, 0.296%   0.438%, 0.345
 Not run or not met
 ------------------
 
-- ``make equivalence-fast`` ended INCONCLUSIVE, as above, and is listed as
-  ``equivalence_fast_gate_copies``. After the run, the same proof with the
-  checker's setting for cloned gates ended NOT-EQUIVALENT on ``ring_out``
-  with 414 registers unpaired, so that setting was not kept.
+- ``make equivalence-fast`` ended INCONCLUSIVE, as above. After the run,
+  the same proof with the checker's setting for cloned gates ended
+  NOT-EQUIVALENT on ``ring_out`` with 414 registers unpaired, so that setting
+  was not kept. The proof now folds each gate copy into its gate once
+  ``scripts/merge_gate_copies.py`` has found that the copy's enable, scan
+  enable and clock come through buffers alone from the gate's own (76
+  copies folded), and on this run's netlist it gave EQUIVALENT in 11 s (run
+  eq-fast-2, commit 9fe3f6d). A copy given its scan enable as its enable fails the fold.
+  No release run has run the new proof.
 - Mutant 93 survives the ``block_settings`` run, listed as
   ``mutant_93_settings_run`` with the argument of ``mutants-04.rst``.
 - The ``clk`` register skew did not fall: the gate copies and branch delays

@@ -712,3 +712,26 @@ the macros.
      - 0
      - 872,458, 904,776
      - ``release-3.0.rst``
+   * - eq-fast-2
+     - 9fe3f6d
+     - ``make equivalence-fast`` with the gate copies folded into their gates
+       after the fold's check, on the netlist of run release-3.0-2 (equal to
+       run fast-04's): EQUIVALENT in 11 s; ``make
+       equivalence-fast-merge-bad`` failed the copy with another enable
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release-3.0.rst``
+   * - ci-3.0
+     - 19c08bd
+     - ``.ci/run`` on a clean checkout with an empty home: CI PASS in 972 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
