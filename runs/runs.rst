@@ -735,3 +735,41 @@ the macros.
      - 
      - 
      - 
+   * - fastdev-1
+     - 7213af3
+     - Sign-off of ``cma_top_fast`` on run fast-04's layout, stopped by hand:
+       the netlist reader of ``rtl``, ``structure``, ``crossings`` and
+       ``equiv`` refused ``clk_spare_leaf_g06``, a net named as its buffer
+       (net renamed ``clk_spare_leaf_<group>_out`` in 00933b7)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp-restore
+     - 7213af3
+     - ``make fast-views`` with the flow's constraints overridden rebuilt
+       release 2.0's synthesis and stages 1 to 6 under the 6.25 ns SDC; stopped
+       in its clock tree stage, then ``make lp-gds`` rebuilt release 2.0 under
+       its own SDC to DEF deff2bfd... again (views now take ``VIEW_SDC``,
+       00933b7)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 872,458
+     - 
+   * - ci-3.0-0
+     - 43b083f
+     - ``.ci/run`` on a clean checkout, stopped by hand once release-3.0 had
+       shown the supply tap check's fault, which CI also runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
