@@ -114,3 +114,27 @@ check-fast-bench-bad-%: $(FAST_PLANT_DIR)/%/applied $(FAST_SRC)/applied
 	@grep -q "^ERROR.*$(FAST_BAD_FAILURE_$*)" $(FAST_BAD_DIR)/$*/simulation.log || \
 	  { echo "FAIL the $(FAST_BAD_RUN_$*) run failed $* without reporting '$(FAST_BAD_FAILURE_$*)'"; exit 1; }
 	@echo "PASS the $(FAST_BAD_RUN_$*) run failed $*, as expected"
+
+# Post-reset wait of both grades on the release 2.0 RTL
+# The testbench's wait runs print the cycles after rst_n rises in which the
+# strobes were ignored, phase by phase. A run that fails or prints no figure
+# fails the target.
+WAIT_RUNS := wait_long wait_pulse wait_both
+WAIT_PERIODS = $(FAST_BENCH_PERIOD) $(shell python3 -c 'import json; print(json.load(open("designs/cma_top_lp.json"))["clocks"][0]["period_ns"])')
+WAIT_DIR := $(FAST_BENCH_DIR)/wait
+
+.PHONY: post-reset-wait
+post-reset-wait: $(FAST_SRC)/applied
+	@rm -rf $(WAIT_DIR)
+	@mkdir -p $(WAIT_DIR)
+	@for period in $(WAIT_PERIODS); do \
+	  for run in $(WAIT_RUNS); do \
+	    folder=$(WAIT_DIR)/$$run-$$period; \
+	    $(call run_simulation,$$folder,cma_tb,$(FAST_RTL_SOURCES) $(FAST_BENCH_SOURCES),+test=$$run +period_ns=$$period) \
+	      > $$folder.log 2>&1 < /dev/null || { echo "FAIL $$run at $$period ns, log in $$folder.log"; exit 1; }; \
+	    grep -qx "BENCH PASS" $$folder/simulation.log || { echo "FAIL $$run at $$period ns ended without BENCH PASS"; exit 1; }; \
+	    line=$$(grep "^post-reset wait" $$folder/simulation.log) || { echo "FAIL $$run at $$period ns printed no wait"; exit 1; }; \
+	    echo "$$period ns: $$line"; \
+	  done; \
+	done
+	@echo "PASS the wait runs passed at $(WAIT_PERIODS) ns"
