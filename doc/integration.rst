@@ -376,8 +376,10 @@ Release 3.0 is the 160 MHz grade of release 2.0 and fits the same slot. Its
 ports, pins, pin order, outline and TopMetal1 straps are those of release
 2.0, which the sign-off's frozen check holds to the routed release 2.0 (0
 changes in each of the 5 kept items). The function and ``revision`` are those
-of release 2.0, so software needs no change, and the block takes one sample
-every 72 cycles of ``clk``, 2.22 Msps per branch at 6.25 ns. Every mask of
+of release 2.0, and the block takes one sample every 72 cycles of ``clk``,
+2.22 Msps per branch at 6.25 ns. Software needs no change unless it waits a
+fixed number of ``clk`` cycles after the resets, which grows from 40 to 45
+(interface, section Resets). Every mask of
 the block is made again. Its peak power in the workload at 160 MHz is
 53.41 mW against 44.18 mW at 137.5 MHz.
 
@@ -846,10 +848,10 @@ the block. Bring the block up in this order:
    ``ring_in`` with ``ring_shift``) and pulse ``ring_load``. Each load starts
    one more transfer.
 #. Start the samples. Strobes are ignored until the core has captured its
-   first transfer, 5 to 37 cycles after ``rst_n`` rises by the reset order
-   (``doc/interface.rst``, Resets), and the first accepted sample starts a
-   block. Up to release 1.2 the ignored strobes are counted in ``dropped``;
-   from release 1.3 they are not.
+   first transfer, 5 to 39 cycles after ``rst_n`` rises at 137.5 MHz and 5 to
+   44 at 160 MHz by the reset order (interface, section Resets), and the
+   first accepted sample starts a block. Up to release 1.2 the ignored
+   strobes are counted in ``dropped``; from release 1.3 they are not.
 
 A ring reset alone leaves the core's settings and traffic as they are. A core
 reset alone loses the blocks in flight and takes the next transfer from the

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 137.5 MHz
+     - Core clock, 137.5 MHz (160 MHz in release 3.0)
    * - ``rst_n``
      - in
      - 1
@@ -121,7 +121,7 @@ Sample input
 
 A sample is offered by holding ``in_strobe`` high for one cycle with the
 sample on ``in_sample``. The nominal spacing is one sample every 72 cycles
-(1.91 Msps at 137.5 MHz).
+(1.91 Msps at 137.5 MHz and 2.22 Msps at 160 MHz).
 The core accepts strobes as close as one per cycle, but a stage takes
 (A + B) N + d cycles per block, so sustained input faster than one sample per
 72 cycles eventually overruns (see Outcomes).
@@ -238,7 +238,9 @@ Configuration frame
    * - 51
      - ``clear_status``
      - 0
-     - Clear the core's status after the snapshot of this transfer
+     - Clear the core's status after the snapshot of this transfer. It
+       acts once, on the transfer that its load starts, and not on a later
+       transfer that a core reset asks for
    * - 63:52
      -
      - 0
@@ -267,7 +269,7 @@ Status frame
        saturating at 65535 (release 1.3; see below for earlier releases)
    * - 23:20
      - ``revision``
-     - Read-only, 4'd1 in release 1.3
+     - Read-only, 4'd1 from release 1.3
    * - 63:24
      -
      - 0
@@ -302,12 +304,10 @@ tell which rule applies.
      - Strobes of blocks discarded by an overrun at stage 1
      - 4'd1
 
-The replayed frame after a ring reset. The ring's reset synchronizer holds the
-shift register for two ``ring_clk`` edges after ``ring_rst_n`` rises. A load
-in those edges or on the first free edge after them is replayed on that first
-free edge over a frame of zeros, so the status frame of that load reads all
-zeros, ``revision`` included, and only the bits shifted in after the load can
-be set. Every later load captures the status frame with ``revision`` = 4'd1.
+Ring commands after a ring reset. Ring commands in the first ``ring_clk``
+edges after ``ring_rst_n`` rises are taken in order. A load in the first three
+of them captures a status frame of zeros, ``revision`` included. From
+release 1.3 every later load captures ``revision`` = 4'd1.
 
 Transfers
 ~~~~~~~~~
@@ -343,33 +343,44 @@ after ``rst_n`` rises. The ring synchronizes the core's transfer request in
 two ``ring_clk`` edges and raises its request on the next, the core
 synchronizes that in two ``clk`` edges, captures the transfer on the next and
 accepts strobes one edge later. How long the core waits therefore depends on
-what the ring is doing when ``rst_n`` rises. The table counts the ``clk``
-edges after ``rst_n`` rises at which ``in_strobe`` is ignored, and gives the
-figures that the testbench measured.
+what the ring is doing when ``rst_n`` rises, and most of the wait is counted
+in ``ring_clk`` periods, so it takes more ``clk`` edges at 160 MHz (8 to a
+``ring_clk`` period) than at 137.5 MHz (6.875). The table counts the ``clk``
+edges after ``rst_n`` rises at which ``in_strobe`` is ignored.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset order
-     - Derived from the RTL (``clk`` edges ignored)
-     - Measured in the testbench
+     - Derived from the RTL
+     - 137.5 MHz, derived (measured)
+     - 160 MHz, derived (measured)
    * - Long core reset, ring idle and out of reset
-     - 5, since the ring's request is already up when ``rst_n`` rises
-     - 5 at each of the 7 release phases
+     - 5 edges, since the ring's request is already up when ``rst_n`` rises
+     - 5 (5)
+     - 5 (5)
    * - Core reset pulse shorter than one ``ring_clk`` period
      - 2 to 3 ``ring_clk`` periods from the fall of ``rst_n`` plus 4 edges,
-       about 17 to 24 less the pulse's length in ``clk`` cycles
-     - 14 to 20 for a pulse of 3 cycles, over 7 phases
+       less the pulse's length in ``clk`` cycles
+     - about 17 to 24 less the pulse (14 to 20 for a pulse of 3 cycles)
+     - about 20 to 28 less the pulse (17 to 23 for a pulse of 3 cycles)
    * - Both resets rising together
-     - 4 to 5 ``ring_clk`` periods plus 4 edges, about 31 to 39
-     - 31 to 37 over 7 phases
+     - 4 to 5 ``ring_clk`` periods plus 4 edges
+     - about 31 to 39 (31 to 37)
+     - about 36 to 44 (35 to 42)
 
-The measured figures are those of the testbench's runs ``wait_long``,
-``wait_pulse`` and ``wait_both`` on the release 1.3 RTL, which release the
-resets once in each of 7 consecutive ``clk`` cycles of a ``ring_clk`` period
-and send a strobe in every cycle from the first one after ``rst_n`` rises.
-Software that waits 40 cycles after it releases the resets, or polls for the
-first output, is clear of all three orders.
+The derived figures cover every release phase. The measured ones are those
+of the testbench's runs ``wait_long``, ``wait_pulse`` and ``wait_both``,
+which release the resets once in each of 7 consecutive ``clk`` cycles after
+a ``ring_clk`` edge and send a strobe in every cycle from the first one after
+``rst_n`` rises. At 160 MHz those 7 phases leave out one of the 8 ``clk``
+cycles of a ``ring_clk`` period. The 137.5 MHz figures were measured on the
+release 1.3 RTL and again on the release 2.0 RTL, and the 160 MHz figures on
+the release 2.0 RTL at 6.25 ns, which is release 3.0's (``make
+post-reset-wait``, run wait-01).
+Software that waits 40 cycles at 137.5 MHz or 45 cycles at 160 MHz after it
+releases the resets, or polls for the first output, is clear of all three
+orders.
 
 A core reset that falls within about 100 ns of the acknowledge of a
 transfer can rewrite the status snapshot while the ring captures it. That
@@ -417,7 +428,11 @@ Outcomes where requests meet
      - Restart: that block's first strobe and every later one are discarded
        until all three stages are idle, the restart flag is set, and the next
        strobe starts a block at the new length. The discarded strobes are
-       counted in ``dropped`` up to release 1.2, not from release 1.3
+       counted in ``dropped`` up to release 1.2, not from release 1.3. The
+       length is compared with that of the last block whose first sample was
+       accepted, even one that an overrun then discarded. The restart holds
+       even when the first strobe would find no empty bank, and the overrun
+       flag is then not set
    * - Stage enable cleared
      - From the next block that stage forwards blocks unchanged and emits no
        captured samples
@@ -430,9 +445,8 @@ Outcomes where requests meet
      - Traffic goes on with the core's settings
    * - ``ring_load``, ``ring_shift`` and ``ring_in`` in the first ``ring_clk``
        cycles after ``ring_rst_n`` rises
-     - Accepted in order, as in any other cycle. A load starts a transfer.
-       A load in the first three edges captures a status frame of zeros,
-       ``revision`` included (see Status frame)
+     - Accepted in order. A load starts a transfer and captures the status
+       frame given under Status frame
    * - ``clear_status`` set in a frame
      - The status snapshot of that transfer holds the flags and count before
        the clear

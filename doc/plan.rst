@@ -428,7 +428,10 @@ has finished the long one, a shorter length is a restart. When the first
 sample of a block would carry a shorter length than the block before it, the
 core discards that sample and every later one, counting each, until all three
 stages are idle. The next sample then starts a block at the new length. The
-sticky restart flag is set.
+sticky restart flag is set. The block before it is the last block whose first
+sample was accepted, even one that an overrun then discarded. The restart
+holds even when that first sample would find no empty bank, and the overrun
+flag is then not set.
 
 Overrun. Input that arrives faster than the sample slot fills banks faster
 than the stage empties them. If the first sample of a block finds no empty
@@ -1385,7 +1388,9 @@ setting rules of release 2.0. Stage 3 goes idle 2 cycles after its last
 stage 3's idle point is still discarded, and the first strobe 2 or more
 cycles after it starts the restart's first block. A new setting or stage
 enable takes effect with the first block whose first sample is accepted after
-the transfer, for all stages at that block's boundary. The testbench runs at
+the transfer, for all stages at that block's boundary. The post-reset wait is
+counted mostly in ``ring_clk`` periods, so it takes more ``clk`` cycles than at
+137.5 MHz. The interface gives it for both grades. The testbench runs at
 6.25 ns with 72 cycles per sample. Its release 3.0 runs add a change of
 settings at every block of a sustained stream (``block_settings``) and six
 restarts whose stage 3 idle point falls 1 to 6 cycles before a strobe

@@ -3,7 +3,8 @@ Runs
 
 One row per layout run that reached a stage. Verification runs have their own
 records (``mutants-01.rst``, ``mutants-02.rst``, ``mutants-03.rst``, for
-release 1.1 ``range-01.rst``, and for release 1.3 ``drop-01.rst``). Runs up to release-02 are
+release 1.1 ``range-01.rst``, for release 1.3 ``drop-01.rst``, and for the
+post-reset wait of both grades ``wait-01.rst``). Runs up to release-02 are
 of the first design, with three PEs per stage; from synth-02 on, of the
 design with two (``freeze.rst``). ``signoff.csv`` is written by the sign-off
 itself (``signoff run ... --record``), from run record-1.1 for ``cma_top``
