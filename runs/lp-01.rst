@@ -1,5 +1,5 @@
 lp-01: the layout of release 2.0, from the clock tree trials to the last run before release
-==========================================================================================
+===========================================================================================
 
 Release 2.0 is laid out anew from the gated RTL (``doc/plan.rst``, Peak
 power recovery). The runs below led to the flow that ``make lp-gds`` runs.

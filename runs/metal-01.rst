@@ -1,5 +1,5 @@
 metal-01: the metal-only change of release 1.3 on the routed release 1.2
-=======================================================================
+========================================================================
 
 Change. Release 1.3 counts in ``dropped`` only the strobes of blocks that an
 overrun discards at stage 1, and carries the read-only field ``revision`` =

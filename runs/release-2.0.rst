@@ -1,5 +1,5 @@
 release-2.0: five releases signed off from one clean checkout
-============================================================
+=============================================================
 
 Run release-2.0-2. A clean checkout of commit 8795175, with an empty build
 folder, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8

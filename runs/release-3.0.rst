@@ -1,5 +1,17 @@
 release-3.0: six releases signed off from one clean checkout
-===========================================================
+============================================================
+
+Run release-3.0-3. A clean checkout of commit 66c991d, with an empty build
+folder and an empty home folder, ran ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8 SIGNOFF_CORES=12``, and the goal exited 0 after 2 hours, 26
+minutes and 55 seconds. All six levels gave SIGNOFF PASS, both kit-library
+configurations met their goals, and every project check and bad input
+passed. Among them was ``make equivalence-fast``, which found that each of
+the 76 gate copies takes its gate's enable, scan enable and clock, folded
+them and proved the netlist EQUIVALENT to the synthesis of the release 2.0
+RTL, while a copy given its scan enable as its enable failed the fold. The
+GDS of all six levels and every committed view came out with the committed
+sums, and each sign-off figure equals that of run release-3.0-2 below.
 
 Run release-3.0-2. A clean checkout of commit c24f90a, with an empty build
 folder, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8
@@ -29,6 +41,9 @@ minutes, before any sign-off: the supply tap check still read the taps from
 Verdicts
 --------
 
+The lines are those of run release-3.0-2, and run release-3.0-3 gave the same
+lines but for the last, which it replaced with those that follow the block.
+
 .. code-block:: text
 
    SIGNOFF PASS cma_top: 31 passed; not applicable: frozen, levels, faults
@@ -53,6 +68,14 @@ Verdicts
           mutant_93_settings_run
    [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
              registers was found           (make equivalence-fast)
+
+Run release-3.0-3, ``make equivalence-fast`` and its bad case:
+
+.. code-block:: text
+
+   every copy takes its gate's enable, scan enable and clock: 76 copies folded
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   PASS the fold of a gate copy with another enable failed, as expected
 
 Project checks of release 3.0
 -----------------------------
@@ -182,25 +205,25 @@ Top level             0.997        1.221
 Clock network and supply
 ------------------------
 
-================================================  ===============  ===============
-Figure                                            Release 2.0      Release 3.0
-================================================  ===============  ===============
-Clock network power (``clock_power_mw``)          9.91 mW          11.51 mW
-Clock buffers: 16x, 8x, 4x and 2x                 5, 1,405, 135,   5, 1,319, 94,
-                                                  181              235
-Clock gates (copies)                              126              202
-Clock wire, trunk rule and default (um)           109,591; 100,878 96,841; 99,528
-Trunk nets, into clock gates                      748, 82          711, 94
-Nearest other net to a trunk piece, Metal3 to 5   0.420 um         0.420 um
-``clk`` register insertion, slow: min, max, mean  1.455, 2.038,    1.403, 1.988,
-                                                  1.864 ns         1.740 ns
-``clk`` register skew, slow and fast              0.583, 0.239 ns  0.584, 0.265 ns
-SRAM clock pins, slow: min, max                   0.841, 1.034 ns  0.795, 1.300 ns
-Worst Metal1 rail at 1.25 times peak              0.170 mA/um      0.154 mA/um
-Worst tap current at peak, VDD and VSS            8.032, 8.135 mA  9.712, 9.721 mA
-IR drop at peak, VDD and VSS                      0.294%, 0.237%   0.350%, 0.276%
-IR drop at 1.25 times peak, VDD and VSS           0.368%, 0.296%   0.438%, 0.345%
-================================================  ===============  ===============
+================================================  ==================  ==================
+Figure                                            Release 2.0         Release 3.0
+================================================  ==================  ==================
+Clock network power (``clock_power_mw``)          9.91 mW             11.51 mW
+Clock buffers: 16x, 8x, 4x and 2x                 5, 1,405, 135,      5, 1,319, 94,
+                                                  181                 235
+Clock gates (copies)                              126                 202
+Clock wire, trunk rule and default (um)           109,591; 100,878    96,841; 99,528
+Trunk nets, into clock gates                      748, 82             711, 94
+Nearest other net to a trunk piece, Metal3 to 5   0.420 um            0.420 um
+``clk`` register insertion, slow: min, max, mean  1.455, 2.038,       1.403, 1.988,
+                                                  1.864 ns            1.740 ns
+``clk`` register skew, slow and fast              0.583, 0.239 ns     0.584, 0.265 ns
+SRAM clock pins, slow: min, max                   0.841, 1.034 ns     0.795, 1.300 ns
+Worst Metal1 rail at 1.25 times peak              0.170 mA/um         0.154 mA/um
+Worst tap current at peak, VDD and VSS            8.032, 8.135 mA     9.712, 9.721 mA
+IR drop at peak, VDD and VSS                      0.294%, 0.237%      0.350%, 0.276%
+IR drop at 1.25 times peak, VDD and VSS           0.368%, 0.296%      0.438%, 0.345%
+================================================  ==================  ==================
 
 Not run or not met
 ------------------
@@ -212,8 +235,8 @@ Not run or not met
   ``scripts/merge_gate_copies.py`` has found that the copy's enable, scan
   enable and clock come through buffers alone from the gate's own (76
   copies folded), and on this run's netlist it gave EQUIVALENT in 11 s (run
-  eq-fast-2, commit 9fe3f6d). A copy given its scan enable as its enable fails the fold.
-  No release run has run the new proof.
+  eq-fast-2, commit 9fe3f6d). A copy given its scan enable as its enable
+  fails the fold. Run release-3.0-3 ran the new proof, and it passed.
 - Mutant 93 survives the ``block_settings`` run, listed as
   ``mutant_93_settings_run`` with the argument of ``mutants-04.rst``.
 - The ``clk`` register skew did not fall: the gate copies and branch delays

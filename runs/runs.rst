@@ -774,3 +774,30 @@ the macros.
      - 
      - 
      - 
+   * - release-3.0-3
+     - 66c991d
+     - The six levels to GDS and views from a clean checkout, whole sign-off
+       of each with ``--release``: SIGNOFF PASS at all six, both kit-library
+       runs with their goals met, every project check passed, the folded
+       equivalence of release 3.0 included (76 copies folded, EQUIVALENT);
+       the goal exited 0 after 2 h 27 min, with every GDS and view at its
+       committed sum
+     - +0.643, +0.648, +0.648, +0.648, +0.446, +0.304 at sign-off
+     - 0
+     - +0.059, +0.059, +0.058, +0.058, +0.043, +0.082 at sign-off
+     - 0
+     - 0
+     - 924,083, 924,769, 948,828, 948,828, 872,458, 904,776
+     - ``release-3.0.rst``
+   * - kit-libraries-3.0-3
+     - 66c991d
+     - Timing checks and goals of ``cma_top_lp`` and ``cma_top_fast`` in run
+       release-3.0-3 with the kit's current cell libraries, both goals met
+       at each
+     - +0.255, +0.227 at sign-off
+     - 0
+     - +0.022, +0.058 at sign-off
+     - 0
+     - 0
+     - 872,458, 904,776
+     - ``release-3.0.rst``

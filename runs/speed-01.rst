@@ -1,5 +1,5 @@
 speed-01: where the time goes at 6.25 ns, and the layout runs of release 3.0
-===========================================================================
+============================================================================
 
 Release 2.0, as routed (DEF ``deff2bfd...``), was timed again by the
 sign-off at the 6.25 ns core clock of the 160 MHz grade. The configuration
