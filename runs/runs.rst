@@ -801,3 +801,13 @@ the macros.
      - 0
      - 872,458, 904,776
      - ``release-3.0.rst``
+   * - ci-3.0-3
+     - 2afa113
+     - ``.ci/run`` on a clean checkout with an empty home: CI PASS in 1,134 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
