@@ -6,7 +6,8 @@ FAST_BENCH_SOURCES := $(FAST_SRC)/model/cma_model.sv $(FAST_SRC)/tb/cma_tb.sv
 FAST_BENCH_EXTRA ?=
 
 # The sign-off adds the first clock's period to every run, and so do these
-FAST_BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(FAST_BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
+design_period = $(shell python3 -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
+FAST_BENCH_PERIOD = $(call design_period,$(FAST_BENCH_DESIGN))
 
 .PHONY: fast-bench check-fast-bench-bad
 
@@ -120,7 +121,7 @@ check-fast-bench-bad-%: $(FAST_PLANT_DIR)/%/applied $(FAST_SRC)/applied
 # strobes were ignored, phase by phase. A run that fails or prints no figure
 # fails the target.
 WAIT_RUNS := wait_long wait_pulse wait_both
-WAIT_PERIODS = $(FAST_BENCH_PERIOD) $(shell python3 -c 'import json; print(json.load(open("designs/cma_top_lp.json"))["clocks"][0]["period_ns"])')
+WAIT_PERIODS = $(FAST_BENCH_PERIOD) $(call design_period,designs/cma_top_lp.json)
 WAIT_DIR := $(FAST_BENCH_DIR)/wait
 
 .PHONY: post-reset-wait
