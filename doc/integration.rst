@@ -379,9 +379,8 @@ changes in each of the 5 kept items). The function and ``revision`` are those
 of release 2.0, and the block takes one sample every 72 cycles of ``clk``,
 2.22 Msps per branch at 6.25 ns. Software needs no change unless it waits a
 fixed number of ``clk`` cycles after the resets, which grows from 40 to 45
-(interface, section Resets). Every mask of
-the block is made again. Its peak power in the workload at 160 MHz is
-53.41 mW against 44.18 mW at 137.5 MHz.
+(interface, section Resets). Every mask of the block is made again. Its peak
+power in the workload at 160 MHz is 53.41 mW against 44.18 mW at 137.5 MHz.
 
 The port budgets are the neighbours' delays and stay 3.3 ns at the inputs
 and 3.6 ns at the outputs, so the block keeps less of the period for itself.

@@ -811,3 +811,15 @@ the macros.
      - 
      - 
      - 
+   * - wait-01
+     - 4a220a2
+     - ``make post-reset-wait``: the testbench's three wait runs on the
+       release 2.0 RTL at 6.25 ns and 7.272 ns all passed; both resets
+       together ignored 35 to 42 and 31 to 37 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``wait-01.rst``

@@ -18,7 +18,10 @@ testbench's ``wait_long``, ``wait_pulse`` and ``wait_both`` on the release
 2.0 RTL, which is release 3.0's, at 6.25 ns and at 7.272 ns. Each run
 releases the resets once in each of 7 consecutive ``clk`` cycles after a
 ``ring_clk`` edge and sends a strobe in every cycle from the first one after
-``rst_n`` rises. All six runs passed.
+``rst_n`` rises. All six runs passed. An earlier run of the same six runs,
+before the target was committed, gave the same lines. The target with a run
+name that the testbench does not know (``WAIT_RUNS=wait_bogus``) failed with
+"FAIL wait_bogus at 6.25 ns ended without BENCH PASS", as it should.
 
 .. code-block:: text
 
