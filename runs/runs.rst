@@ -823,3 +823,13 @@ the macros.
      - 
      - 
      - ``wait-01.rst``
+   * - ci-3.0-4
+     - 9e7ba11
+     - ``.ci/run`` on a clean checkout with an empty home: CI PASS in 1,050 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
